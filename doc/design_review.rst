@@ -1,0 +1,108 @@
+PAITA-CRU design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each finding
+below was worked through on a concrete case, and the plan carries the fix.
+No requirement was eased. The last column names the testbench run
+(``+test=NAME``), model or flow run that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Classes 10 and 20 rooted at P with contributors link 0 and link 3. The node below link 0 sends class 20 first and the node below link 3 sends class 10 first, so P's two heads hold different classes for good.
+     - serious
+     - Route rule 1 (equal contributor sets on a shared up link). ``STATUS`` reports long head waits and ``FLUSH`` recovers a violation.
+     - Protocol model, case R1; ``flush``
+   * - R2
+     - Eight down credits and one link-layer stage each way give an 8-cycle loop; every further stage costs 2 cycles, so a longer link layer cuts the down rate.
+     - serious
+     - The credit loop ends at this chip's link layer, which may add 4 stages each way (16-cycle loop), and the down channel has enough credits for it.
+     - ``workload`` with 4 stages modelled, ``bench_down_mbps``
+   * - R3
+     - On a four-node ring, class 10's down tree runs X0 to X3 and class 20's X2 to X1, both along +x. Each 33-word packet holds a transmit port the other needs.
+     - serious
+     - Route rule 2 (no cycle of link channels among down trees in flight). A down packet is admitted only with every destination's room in hand.
+     - Protocol model, ring case; ``down_block``
+   * - R4
+     - A machine-wide class whose root has six child links and the local cores has 7 sources, so with 6 leaves it runs at half rate.
+     - serious
+     - No sixth node. Route rule 3 keeps full-rate classes to six sources; the 7-source case is specified as two passes.
+     - ``two_pass``
+   * - R5
+     - One end of a link resets alone. An idle partner returns no credits, so the reset end never sends; a busy partner overruns it; a cut packet's tail reads as the next packet.
+     - serious
+     - Link restart with request and reply markers, words and credits ignored until the exchange, partial packets closed with the error bit, credits returned afterwards.
+     - Protocol model, link case; ``restart``
+   * - R6
+     - A tree reset during ejection drops ``tvalid`` before ``tready``; a noc reset mid-issue makes the next header read as a data word; a pointer reset jumps several Gray bits at once.
+     - serious
+     - Whole-packet publishing, the far side finishes what it can see, no pointer ever cleared, ``axis_in_tready`` low while the tree side is in reset or flushing.
+     - ``resets``, ``reset_min``
+   * - R7
+     - A route write in the cycle a down header needs the single-port table makes the word 7 cycles late; giving lookups priority lets back-to-back barriers starve the write.
+     - serious
+     - Two copies written in consecutive cycles. The scheduler waits in both, and the down path reads the scheduler's copy while its own is written.
+     - ``routes``
+   * - R8
+     - The tester stops ``scan_clk`` before capture, so a synchronized mux never releases its scan side and the capture pulses are lost.
+     - serious
+     - The mux switches on ``test_mode`` only; in test mode the clock is the OR of the gated ``scan_clk`` and the pulse gate, with the tester protocol stated.
+     - Controller testbench
+   * - R9
+     - A lost contribution stalls the buffers for good; a timeout would also fire on a contributor that is only late.
+     - serious
+     - Wait without limit, report long waits, recover by ``FLUSH``. A malformed packet is still consumed with the error flag.
+     - ``flush``
+   * - R10
+     - A plain mux on ``test_mode`` for the register clock can give a runt pulse and a false request.
+     - minor
+     - The same glitch-free mux as the controllers.
+     - Controller testbench
+   * - R11
+     - A 941 ps bound on a ``clk_noc`` pointer lets two bits arrive more than one 909 ps period apart.
+     - minor
+     - Every crossing is bounded by the smaller of its two periods.
+     - Sign-off ``sdc`` and ``constrained`` checks
+   * - R12
+     - 3% of 0.70 V is 21 mV, but the sign-off supply is 0.63 V.
+     - minor
+     - The grid is sized for 18.9 mV.
+     - Sign-off ``ir``
+   * - R13
+     - A synchronous reset on the pin registers puts a gate between each pin and its register.
+     - minor
+     - Only control state has a reset; pin registers have none.
+     - Sign-off port timing, the four-state reset check
+   * - S1
+     - On a 2x2 square, classes A (root X) and B (root W) both reach children Y and Z. At Y, A owns the ejection stream and B waits; at Z the reverse. The waiting words fill the FIFOs, so neither root gets credit to finish.
+     - serious
+     - Whole-packet admission at every sender and destination; the down FIFO grows from 16 to 49 words (one packet plus the credit loop) to keep full rate.
+     - Protocol model, square case; ``down_block``, ``workload``
+   * - S2
+     - A clock mux powers up with its test-side select flop at 1. Its clock is stopped, so it never clears and the functional clock never starts.
+     - serious
+     - The test-side select flops are cleared asynchronously by the domain's reset pin; resets are bypassed in test mode.
+     - Controller testbench, gate-level runs from random and all-ones states
+   * - S3
+     - A packet cut by a restart after its result header has left gives a wrong sum with no error anywhere.
+     - serious
+     - An error bit per word on the links and in the buffers; the ejection buffer sets the header's error flag before publishing.
+     - ``restart``
+   * - S4
+     - Cores at two leaves inject classes 1 and 2 in opposite orders; the parent's heads never match though every rule holds.
+     - serious
+     - Route rule 4: cores inject classes in flight at once in one machine-wide order. ``FLUSH`` recovers a violation.
+     - Protocol model, injection-order case; ``flush``
+   * - S5
+     - Restart markers can't tell a request from a reply, so the exchange either loops or hangs when one request is lost.
+     - serious
+     - Request and reply markers by ``_vc``; every request answered, no reply answered, an unanswered request repeated every 128 cycles.
+     - Protocol model, link case; ``restart``

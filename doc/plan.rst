@@ -1,0 +1,333 @@
+PAITA-CRU plan
+==============
+
+The collective reduction unit (CRU) sits on every node of the machine and
+takes part in up to 64 class-routed trees. On the way up it waits until every
+contributor named in a class route has delivered word k of a packet, combines
+those words in a fixed order and sends the result to the parent link. At the
+root, and on the way down at every other node, it broadcasts the result to
+the child links and the local cores. The block is one flat level, ``cru``,
+implemented in ASAP7 and signed off at 941 ps (1.0625 GHz) at the slow
+corner. This document is its specification. The ports, registers and the
+behaviour seen at them are in the interface document (PAITA-CRU interface),
+which this plan does not repeat.
+
+Normal operation
+----------------
+
+A reduction of class 5 at a node whose route names links 1 and 2 and the
+local cores as contributors, with link 0 as parent, runs as follows. Each
+child sends its packet (a header and up to 32 data words) on the up channel
+of its link, and the cores send theirs on the injection stream. The receive
+ports write the words into their link buffers in arrival order. The
+scheduler sees that the heads of all three contributors hold a class 5
+header, checks that op, type and length agree, and issues the result header.
+From then on it issues data word k as soon as all three hold it. Each issued
+word is read from the three buffers, placed on leaves 0, 1 and 2 of the
+combine tree (link 1, link 2, local, in port order), combined, and sent to
+link 0's up channel. The parent does the same one level up. At the root the
+result is not sent up but enters the down path, which broadcasts it to the
+links and cores in the class's down mask. A node below receives it on the
+down channel of its parent link and broadcasts it further.
+
+The up path runs at one word per cycle (68 Gb/s) when every contributor
+keeps up, and the down path does the same at the same time. A packet may
+start before its contributors' last words have arrived, so the latency of a
+reduction follows the slowest contributor, word by word.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Job
+   * - Receive port (6)
+     - ``cru_link_rx``, ``cru_down_fifo``
+     - Pin registers, channel split, up words into the link buffer, down words into a 49-word flop FIFO with a bypass, credit return, link restart
+   * - Transmit port (6)
+     - ``cru_link_tx``
+     - Markers, word-level channel arbitration with the down channel first, credit counters, pin registers
+   * - Scheduler
+     - ``cru_align``, ``cru_leaf_select``
+     - Head-of-buffer class match, issue of word k when all contributors hold it, header checks, two passes, flush, wait status, result queue
+   * - Combine tree
+     - ``cru_combine_tree``, ``cru_combine_node``, ``cru_fp64_add``, ``cru_fp64_minmax``
+     - ``LEAVES`` - 1 two-input nodes in a fixed shape, three pipeline stages each
+   * - Down path
+     - ``cru_down``
+     - Route lookup, whole-packet admission, broadcast to the transmit ports and the ejection buffer
+   * - Streams
+     - ``cru_inject``, ``cru_eject``, ``cru_cdc_fifo``
+     - AXI4-Stream ports and the two-clock buffers
+   * - Route tables
+     - ``cru_route``
+     - Two copies of the 64 routes, one for the scheduler and one for the down path
+   * - Register port
+     - ``cru_reg_port``
+     - Four-phase handshake, the crossing into the tree domain, the register map
+   * - Clock controllers
+     - ``cru_occ``, ``cru_clock_mux``
+     - Glitch-free muxes and pulse generators at the roots of the clock trees
+   * - Wrappers
+     - ``cru_ram_1r1w_128x64``, ``cru_ram_1rw_64x28``, ``cru_clock_gate``, ``cru_sync``, ``cru_reset_sync``
+     - The only modules that instantiate kit cells or macros
+
+Up path
+~~~~~~~
+
+Each receive port writes its up words into a 128-word link buffer
+(``fakeregfile_128x64``) in arrival order and keeps an error bit for every
+entry beside it in flops. The injection buffer is the seventh source. The
+scheduler reads only the heads of the buffers. For each source it holds the
+head packet's header in a register, taken from the receive port's record of
+the last header written or read ahead through the buffer's read port in the
+cycle in which the previous header was issued, which needs no buffer read.
+It looks up the class of one head per cycle in its copy of the route table.
+A class starts when every contributor's head packet is of that class.
+
+The result header is made by the scheduler (class, op, type and length of
+the contributions, and the OR of their error flags) and travels beside the
+tree in a delay line, so the tree combines data words only. A word is issued
+only when the result queue behind the tree has room for it and for every
+word already in flight, so the tree never stalls. The result queue drains to
+the parent link's transmit port or, at the root, into the down path.
+
+Up-path stages, in tree cycles: receive pin register, buffer write, issue
+and buffer read, read-data register at the macro, leaf select, the tree
+(three stages per level, so 6 cycles with 4 leaves and 9 with 5 or 6),
+result queue, transmit skid register, transmit pin register. The up latency
+is not bounded by the requirements.
+
+Two passes. With more contributors than leaves, the scheduler issues each
+word twice. The first pass combines the first ``LEAVES`` contributors in port
+order. The second pass puts that result on leaf 0 and the other contributors
+on leaves 1 onwards. The first pass's result is fed back from the tree
+output at a fixed latency, so the two passes interleave and such a class runs
+at half rate. Because the tree shape depends only on ``LEAVES`` and the
+contributor count, the result is the same however the arrivals are skewed.
+
+Combine tree
+~~~~~~~~~~~~
+
+The tree has ``LEAVES`` - 1 nodes. The first level pairs leaves (0,1), (2,3)
+and (4,5); each further level pairs the previous level's results in the same
+order, and a value without a partner waits three stages and passes on. With
+six leaves node 4 combines node 3 = (node 0, node 1) with node 2. Every node
+has three pipeline stages for every operation, so the whole tree has one
+latency. Unused leaves hold the operation's identity, which is exact for
+every operation (for FP64 sum, x + (-0) = x for every x that is not a NaN).
+The FP64 adder is split into alignment, addition with leading-zero count,
+and normalization with rounding.
+
+Down path
+~~~~~~~~~
+
+Each receive port puts down words into a 49-word flop FIFO. When the FIFO is
+empty and the down path is idle, a header bypasses it and its class goes to
+the down route table at the same edge at which the header enters the FIFO's
+head register.
+
+.. list-table:: Down-path bound, 6 cycles from parent-link pins to child-link pins
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 0
+     - Receive pin register at the parent's edge
+   * - 1
+     - Header class to the down route table, the word into the head register
+   * - 2
+     - Down mask decoded and registered
+   * - 3
+     - Broadcast register near the die centre
+   * - 4
+     - Channel arbitration register in the child's transmit port
+   * - 5
+     - Transmit pin register; the word is on the pins in the next cycle
+
+A down packet enters the broadcast stage only when every destination in its
+down mask has room for the whole packet: each child link is Up, holds down
+credits for length + 1 words and has no other packet in progress on its down
+channel, and the ejection buffer has room for length + 1 words and no other
+packet in progress. From then on its words go through as they arrive, one
+word per cycle shared among the admitted packets, and never wait for credit.
+
+Whole-packet admission is what keeps broadcasts from deadlocking each other
+(second review, case 1). Word-by-word admission lets two classes rooted at
+different nodes own the ejection streams of two common children in opposite
+orders, with the words that each is missing stuck behind the other. With the
+whole packet credited before the header leaves, no packet waits for credit
+in mid-flight, and a packet in progress waits only for its own source. The
+down FIFO is sized for this rule at full rate: one packet of 33 words plus
+the 16-cycle credit loop, which is 49 words. A smaller FIFO would either
+deadlock (below 33) or leave a gap between packets.
+
+Link restart
+~~~~~~~~~~~~
+
+The restart protocol is in the interface document. Its request and reply
+markers are distinguished by ``_vc`` (second review, case 5): a request is
+answered by every port that is Down or Up, a reply is never answered, and a
+port that is Down repeats its request every 128 cycles, so a request lost
+while the partner is in reset is sent again. The 128-cycle retry is longer
+than the 32-cycle quiet time plus the credit loop, so a repeated request
+never reaches a partner that has already answered the first one. The quiet
+time of 32 cycles is twice the credit loop, so every credit pulse and word of
+the partner's old state has arrived and been dropped before the link comes
+up.
+
+A packet cut by a restart is closed with zero words that carry the error bit
+(second review, case 3). The bit travels with every result word that they
+contribute to, on the links as ``_err``, and the ejection buffer, which
+writes each packet's header last, sets the header's error flag before it
+publishes the packet.
+
+Route rules
+~~~~~~~~~~~
+
+The interface document states four rules that software must keep. The first
+comes from the scheduler reading only buffer heads: if two classes share an
+up link at a node but have different contributor sets there, one node can
+combine them in one order and its sibling in the other, and the parent's
+heads never match. The fourth comes from the same mechanism at the leaves,
+where the cores' injection order decides the order in the buffers (second
+review, case 4). The second comes from down packets owning their
+destinations while they pass: a cycle of link channels among trees in flight
+could close a loop of owners. The third keeps full-rate classes within the
+leaves.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Controller
+     - Domain
+   * - ``clk_tree``
+     - 941 ps
+     - node PLL
+     - A (``u_occ_tree``)
+     - links, buffers, scheduler, tree, down path, route tables, registers
+   * - ``clk_noc``
+     - 909 ps
+     - fabric PLL, asynchronous
+     - B (``u_occ_noc``)
+     - stream ports and the far sides of the two-clock buffers
+   * - ``clk_reg``
+     - 10 ns
+     - asynchronous
+     - glitch-free mux ``u_mux_reg``
+     - register-port handshake
+   * - ``scan_clk``
+     - 10 ns
+     - test controller
+     - into A, B and ``u_mux_reg``
+     - shift, and capture of the register domain
+
+Each controller has a glitch-free mux that switches on ``test_mode`` alone
+while both its inputs run. In functional mode it passes the PLL clock. In
+test mode its input is the OR of ``scan_clk`` gated by ``scan_en`` and a
+clock gate on the PLL clock that passes exactly ``occ_*_pulses`` pulses (0 to
+4) once a synchronized ``scan_en`` has fallen. The mux output is the root of
+the domain's clock tree in every mode. The test-side select flops of each mux
+are cleared asynchronously by the domain's reset pin, so a mux that powers
+up with its test side selected still opens its functional side on the PLL
+clock (second review, case 2). The reset synchronizers are bypassed in test
+mode, so the tester never resets a domain during a test.
+
+The tester protocol: with ``scan_clk`` low, set ``scan_en`` high, then
+``test_mode`` high; shift; hold ``scan_clk`` low and lower ``scan_en``; each
+controller then emits its programmed pulses; raise ``scan_en`` and shift
+again; to leave test mode, lower ``test_mode`` with ``scan_en`` high and
+both controllers at 0 pulses. The register domain is captured by one
+``scan_clk`` pulse with ``scan_en`` low and both controllers at 0 pulses.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks timed
+     - Case analysis
+   * - func
+     - ``constraints/func.sdc``
+     - ``clk_tree``, ``clk_noc``, ``clk_reg``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - shift
+     - ``constraints/shift.sdc``
+     - ``scan_clk`` at every register
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - capture
+     - ``constraints/capture.sdc``
+     - ``clk_tree`` and ``clk_noc`` at their periods, ``scan_clk`` on the register domain
+     - ``test_mode`` 1, ``scan_en`` 0
+
+Crossings between ``clk_tree``, ``clk_noc`` and ``clk_reg`` go through
+synchronizers (Gray pointers, request and acknowledge, reset release) and are
+bounded by the smaller of the two periods (909 ps between ``clk_tree`` and
+``clk_noc``), with no hold check, in every mode.
+
+Resets
+~~~~~~
+
+Each domain has its own reset pin, asserted asynchronously and released by
+``cru_reset_sync`` in that domain. Other flip-flops reset synchronously, and
+only control state has a reset, because ASAP7's scan flip-flops have no reset
+pin and a reset gate would sit between an input pin and its register. What
+each reset clears is in the interface document.
+
+The two-clock buffers keep working across a reset of one side. The writer
+publishes only whole packets through a Gray-coded pointer. A reset of the
+writing side drops its unpublished words. A reset of the reading side
+discards what has been published by stepping its pointer to the published
+pointer, one Gray code at a time, while the writer is held off. No pointer is
+ever cleared, so a reset of one side never makes the other side's
+synchronized copy jump.
+
+Scan
+~~~~
+
+Scan uses mux-D flip-flops (SDFH, QN only) stitched by location after the
+first placement, at most 400 per chain, each chain in one clock domain. The
+reset synchronizers' and the controllers' flip-flops stay out of the chains.
+
+Floorplan and power
+-------------------
+
+The die is a 1.6:1 tall rectangle at 53% utilization, cells and macros over
+the core. Links 0 to 2 enter on the west edge and 3 to 5 on the east, with
+each link's pins beside its buffer. The link buffers stand in a column on
+each side (west in MY, east in R0) with their pins facing the centre, the
+stream buffers lie side by side in the south, and the route tables, the
+scheduler and the tree are in the centre. The register and test ports and
+``clk_tree`` enter from the north. The grid has M1 rails and straps up to
+M7, with the block's supply pins on the M7 straps, and is sized for 18.9 mV
+of static drop (3% of the 0.63 V sign-off supply).
+
+Margins
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivation
+   * - 68 Gb/s
+     - 64 bits per cycle at 1.0625 GHz
+   * - 128-word link buffer
+     - 120 ns of arrival skew at 941 ps a word
+   * - 49-word down FIFO
+     - 33 words of one packet plus a 16-cycle credit loop
+   * - 16-cycle credit loop
+     - 4 link-layer stages each way, the pin registers at both ends and the receiver's credit register
+   * - 329 ps at a link pin
+     - 941 ps less the link layer's 612 ps
+   * - 32-cycle quiet time, 128-cycle retry
+     - Twice the credit loop; more than the quiet time plus the loop
