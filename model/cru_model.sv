@@ -346,7 +346,7 @@ package cru_model;
         if (!lasts[i]) begin
           dropping = 1'b1;
         end
-        if (packet.size() - 1 != header_length_field(packet.words[0])) begin
+        if (packet.size() - 1 != header_length_field(packet.words[0]) || dropping) begin
           packet.words[0][21:16] = 6'(packet.size() - 1);
           packet.words[0][24] = 1'b1;
         end
