@@ -92,7 +92,8 @@ Two-clock buffers
 The injection and ejection buffers are both ``cru_cdc_fifo``: one
 ``fakeregfile_128x64`` with its write port on the writing side's clock and
 its read port on the reading side's clock, and four pointers of 8 bits (an
-entry address and a lap bit). No pointer has a reset.
+entry address and a lap bit). The pointers are cleared only while both sides
+are in reset, as described under Resets of both sides below.
 
 .. list-table::
    :header-rows: 1
@@ -140,20 +141,41 @@ drops the unpublished words, and the reader goes on with everything already
 published. A reader reset moves ``rd_head`` to ``publish_seen`` at every
 edge of the reset, which discards every packet published so far, and
 ``freed`` then steps up to it one Gray code at a time. The handover keeps
-running through either reset, and in its own reset the writer hands
-``published`` over again after every acknowledge, even unchanged. No
-pointer is ever cleared, so neither side ever sees the other's pointer
-jump. For example, a tree reset in the middle
-of an injected packet discards the packets already published, while the
-packet under way stays in the buffer and is published when its last word
-arrives. The reader's status ``rd_flushing`` is high from its reset until
-``freed`` has reached ``rd_head``. At power-up the pointers hold drawn
-values, and the same flush brings them together. The repeated handover
-matters there, because a start in which the handover looks finished to the
-writer while the reader holds another pointer would otherwise never be
-corrected.
-A four-state simulation keeps these pointers unknown, so such a run draws
-their start values instead.
+running through either reset. No pointer is cleared, so the side that is
+not in reset never sees the other's pointer jump. For example, a tree reset
+in the middle of an injected packet discards the packets already published,
+while the packet under way stays in the buffer and is published when its
+last word arrives. The reader's status ``rd_flushing`` is high from its
+reset until ``freed`` has reached ``rd_head``.
+
+Resets of both sides. Each side copies its own reset into a register
+(``wr_in_reset``, ``rd_in_reset``), and the other side synchronizes that
+register (``u_wr_reset_sync`` in the reader, ``u_rd_reset_sync`` in the
+writer). A side clears its pointers and its half of the handover at every
+edge at which it is in reset and sees the other side in reset too. The
+writer clears ``wr_next``, ``published``, ``publish_hold`` and
+``publish_toggle``, and the reader clears ``rd_head``, ``rd_count``,
+``freed``, ``freed_gray``, ``publish_seen`` and ``publish_ack``. The
+synchronizer copies are not cleared, because they take the other side's
+zeros within three edges. A reset of one side alone therefore clears
+nothing, and when the two resets overlap, both sides meet at zero. This is
+also what makes every pointer known after power-up, when all of them start
+unknown or at drawn values.
+
+When one reset ends while the other side is still clearing, the released
+side starts from zero, and the other side holds its registers at zero until
+it sees the release two or three of its own edges later. Nothing that the
+released side reads changes meanwhile. For example, if the tree side of the
+ejection buffer is released first, the down path can write and publish a
+packet while the stream side is still clearing with ``publish_ack`` held
+at zero. When its clear ends, the stream side sees the toggle and takes the
+new published pointer, and if ``rst_noc_n`` is still low it then discards
+the packet, as any stream reset does.
+
+The hazard is a side that clears while the other side does not, because
+the other side's copy of the cleared pointer then jumps. That happens only
+if the resets overlap too briefly or one starts too soon after the other
+ends, and the rules under Resets exclude both.
 
 Injection. ``axis_in_tready`` is a register. It is high when the buffer has
 at least three free entries (the word in the pin register, the word taken at
@@ -200,6 +222,12 @@ arrive within one period of each other.
    * - ``u_inject.u_fifo.rd_flushing``
      - ``u_inject.u_busy_sync``
      - two-flop synchronizer
+   * - ``u_inject.u_fifo.wr_in_reset``
+     - ``u_inject.u_fifo.u_wr_reset_sync``
+     - two-flop synchronizer
+   * - ``u_inject.u_fifo.rd_in_reset``
+     - ``u_inject.u_fifo.u_rd_reset_sync``
+     - two-flop synchronizer
    * - ``u_inject.u_fifo.u_ram``, ``u_eject.u_fifo.u_ram``
      - the macro's read port
      - entries are read only after they are published
@@ -233,37 +261,48 @@ reset of one domain alone needs no minimum length for these units. A short reset
 tree side still reaches the injection port, because ``rd_flushing`` stays
 high for at least three tree cycles, longer than a ``clk_noc`` period.
 
-The minimum lengths come from power-up, when every register, the buffer
-pointers and the handover registers included, holds a drawn value and the
-pins are low together. The reading side of each buffer must stay in reset
-until the handover has brought the writer's real ``published`` across,
-because a drawn ``publish_hold`` captured after the reset would read as
-published packets. The worst case for the injection buffer (reader
-``clk_tree`` at 941 ps, writer ``clk_noc`` at 909 ps, crossings bounded by
-909 ps) is:
+The minimum lengths come from the clear of the two-clock buffers. Both
+sides must clear, and each must hold the other's zeros in its synchronizer
+copies before its own clear ends. The slowest chain is the freed pointer of
+the ejection buffer at power-up, when every register starts unknown. The
+tree side's last reset edge can come one period after its pin rises, and
+``wr_space`` is registered from ``freed_seen`` at that edge, so
+``freed_seen`` must already hold the stream side's cleared ``freed_gray``
+when ``rst_tree_n`` rises. With the crossings bounded by 909 ps, and a
+synchronizer output valid two of its own edges after the arrival, the chain
+is:
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Time (ns)
-   * - Controller muxes open their functional branches, two falling edges
-     - 1.88
-   * - Writer's acknowledge synchronizer holds a true sample, two edges
-     - 1.82
-   * - A drawn toggle in flight is captured (bound and three reader edges)
+   * - Controller muxes open their functional branches (two falling edges), and ``wr_in_reset`` is set at the next tree edge
+     - 2.82
+   * - The stream side's ``u_wr_reset_sync`` shows it (bound and two stream edges)
+     - 2.73
+   * - The stream side clears ``freed_gray`` at its next edge
+     - 0.91
+   * - The tree side's ``freed_seen`` takes the zero (bound and three tree edges)
      - 3.73
-   * - The writer sees the acknowledge and hands over ``published`` (bound and three writer edges)
-     - 3.64
-   * - The reader captures it (bound and three reader edges)
-     - 3.73
-   * - ``rd_head`` takes it at the next reader edge
-     - 0.94
    * - Total
-     - 15.74
+     - 10.19
 
-The ejection buffer, with the clocks the other way round, needs 15.68 ns.
-The two release edges of the reset synchronizer are left out as margin.
+The injection buffer, with the clocks the other way round, needs 10.10 ns.
+The handover is shorter in both buffers (8.3 ns), because the reader only
+needs the cleared ``publish_toggle`` in ``u_toggle_sync`` by its own last
+reset edge.
+
+Two rules follow for ``rst_tree_n`` and ``rst_noc_n``. First, whenever
+both pins are low at the same time, they must stay low together for at
+least 10.2 ns, counted at power-up from the time both clocks run at their
+pins. Second, when the two resets do not overlap, one pin must not fall
+until 5.6 ns after the other has risen. That is how long a side keeps
+seeing the other side in reset after its pin rises: two release edges and
+the edge of the reset register on one side, then the bound and two edges of
+the synchronizer on the other. That is 2.82 + 0.91 + 1.82 = 5.55 ns for a
+tree reset seen by the stream side, and 5.52 ns the other way. A reset that
+starts within that time clears one side alone.
 
 .. list-table::
    :header-rows: 1
@@ -272,11 +311,11 @@ The two release edges of the reset synchronizer are left out as margin.
      - Minimum length
      - Set by
    * - ``rst_tree_n``
-     - 17 ``clk_tree`` cycles (16.0 ns)
-     - the injection buffer's handover at power-up
+     - 11 ``clk_tree`` cycles (10.4 ns)
+     - the clear of both buffers, with ``rst_noc_n`` low for the same 10.2 ns
    * - ``rst_noc_n``
-     - 18 ``clk_noc`` cycles (16.4 ns)
-     - the ejection buffer's handover at power-up
+     - 12 ``clk_noc`` cycles (10.9 ns)
+     - the clear of both buffers, with ``rst_tree_n`` low for the same 10.2 ns
    * - ``rst_reg_n``
      - 1 ``clk_reg`` cycle (10 ns)
      - the register side's request falls at the first edge of its reset and stays low for the two release edges, 20 ns, which the tree side's synchronizer sees within three tree cycles
@@ -286,13 +325,26 @@ their minimum lengths, and ``rst_reg_n`` must be low while ``rst_tree_n``
 is, so that the tree side's answer is cleared before the register side
 samples it.
 
+The stream unit benches hold the pins at these limits. Both resets are low
+together for exactly 10.2 ns from a start with every buffer register
+unknown (four-state simulator only), from drawn start values, and in
+mid-traffic at each of 12 edges after a change of a crossing register, and
+in the same sweep one pin falls exactly 5.6 ns after the other rose. The
+benches also check that every pointer and handover register reads zero
+after each edge of a clear. In simulation a crossing has no wire delay, so
+the limits keep the two 909 ps bounds as margin there. Runs of the same
+benches with shorter limits failed: in mid-traffic with an overlap of 1 ns
+or a gap of 4 ns, and from an unknown start with an overlap of 8 ns, where
+the ejection buffer's ``wr_space`` stayed unknown.
+
 Quiet time after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The times below run from the pin's rising edge to the first transfer that
 the port can serve. The measured figures are the worst seen by the stream
-unit benches, which reset each domain alone in mid-packet and at every
-cycle offset of a crossing.
+unit benches, which reset each domain alone and both together, in
+mid-packet and at every cycle offset of a crossing. They include cycles in
+which the bench had no word to offer.
 
 .. list-table::
    :header-rows: 1
@@ -304,19 +356,23 @@ cycle offset of a crossing.
    * - ``axis_in``
      - ``rst_noc_n``
      - first transfer at the fourth ``clk_noc`` edge (two release edges, then ``tready``)
-     - 4.9 ns
+     - 8.9 ns
    * - ``axis_in``
      - ``rst_tree_n``
      - 2 + 128 + 1 ``clk_tree`` cycles of release and flush, then 3 ``clk_noc`` edges, 126 ns
-     - 106 ns
+     - 111 ns
    * - ``axis_in``
-     - power-up
-     - the flush can step through all 256 codes, 245 ns
-     - not measured
+     - both resets
+     - 2 + 1 ``clk_tree`` cycles of release and an empty flush, then the bound and 3 ``clk_noc`` edges, 6.5 ns
+     - 9.1 ns
    * - ``axis_out``
      - ``rst_noc_n``
      - ``tvalid`` at the sixth ``clk_noc`` edge if a packet is published (release, count, read, macro output register, output register)
-     - 50 ns, mostly waiting for the next packet
+     - 45 ns, mostly waiting for the next packet
+   * - ``axis_out``
+     - both resets
+     - as after ``rst_noc_n``, once the tree side has written and published a packet
+     - 43 ns, mostly waiting for the next packet
    * - ejection writer
      - ``rst_tree_n``
      - first word taken at the third ``clk_tree`` edge, with ``wr_space`` valid throughout

@@ -284,12 +284,42 @@ pin and a reset gate would sit between an input pin and its register. What
 each reset clears is in the interface document.
 
 The two-clock buffers keep working across a reset of one side. The writer
-publishes only whole packets through a Gray-coded pointer. A reset of the
-writing side drops its unpublished words. A reset of the reading side
-discards what has been published by stepping its pointer to the published
-pointer, one Gray code at a time, while the writer is held off. No pointer is
-ever cleared, so a reset of one side never makes the other side's
-synchronized copy jump.
+publishes only whole packets. A reset of the writing side drops its
+unpublished words. A reset of the reading side discards what has been
+published, and its freed pointer then steps up one Gray code at a time, while
+the writer is held off. No pointer is cleared while the other side runs. A
+side clears its pointers only while it is in reset and sees, through a
+synchronizer, that the other side is in reset too, so both resets together
+(at power-up) empty both buffers from any start state.
+
+Each reset has a minimum length, and the two buffer-side resets a rule on how
+they meet. The derivation is in Clocking, resets and the two-clock buffers,
+section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Minimum
+     - Set by
+   * - ``rst_tree_n`` low
+     - 11 ``clk_tree`` cycles
+     - the pointer clear of the ejection buffer at power-up, 10.2 ns, and the controller mux opening
+   * - ``rst_noc_n`` low
+     - 12 ``clk_noc`` cycles
+     - the same, seen from the stream side
+   * - ``rst_reg_n`` low
+     - 1 ``clk_reg`` cycle, while ``rst_tree_n`` is low at power-up
+     - the register handshake starting from its idle state
+   * - ``rst_tree_n`` and ``rst_noc_n`` low at once
+     - low together for at least 11 ``clk_tree`` cycles (10.2 ns)
+     - both sides of each buffer must see the other in reset
+   * - ``rst_tree_n`` and ``rst_noc_n`` not overlapping
+     - the second falls at least 5.6 ns after the first rose
+     - the first side's synchronized view of its reset must have cleared
+
+A reset of one domain alone needs no minimum beyond the two edges that its
+synchronizer always gives.
 
 Scan
 ~~~~

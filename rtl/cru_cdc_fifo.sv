@@ -2,10 +2,10 @@
 // reserves entries, writes them in any order and publishes whole packets, and
 // the published pointer goes to the reader as a held value with a toggle
 // handshake, because one publish moves it by a whole packet. The reader frees
-// entries back through a Gray pointer that steps one code per cycle. No
-// pointer has a reset. A writer reset drops the unpublished entries, and a
-// reader reset moves the head to the published pointer, which discards the
-// published ones.
+// entries back through a Gray pointer that steps one code per cycle. Pointers
+// are cleared only while both sides are in reset, and a reset of one side
+// alone drops the unpublished entries (writer) or the published ones (reader)
+// without touching a pointer that the other side sees.
 module cru_cdc_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst,
@@ -49,6 +49,44 @@ module cru_cdc_fifo (
   logic       publish_toggle;
   logic       publish_ack;
   logic [7:0] freed_gray;
+  logic       wr_in_reset;
+  logic       rd_in_reset;
+
+  // Clear with both sides in reset
+  // A side clears its pointers only while it is in reset and sees the other
+  // side in reset too. The two resets must then overlap long enough for both
+  // sides to clear, because a side that clears alone makes the other side's
+  // copy of its pointer jump. Each reset crosses from a local flip-flop, not
+  // from the reset tree.
+  logic wr_clear;
+  logic rd_clear;
+  logic rd_reset_seen;
+  logic wr_reset_seen;
+
+  always_ff @(posedge wr_clk) begin
+    wr_in_reset <= wr_rst;
+  end
+
+  always_ff @(posedge rd_clk) begin
+    rd_in_reset <= rd_rst;
+  end
+
+  cru_sync #(.WIDTH(1)) u_rd_reset_sync (
+    .clk(wr_clk),
+    .rst(1'b0),
+    .d(rd_in_reset),
+    .q(rd_reset_seen)
+  );
+
+  cru_sync #(.WIDTH(1)) u_wr_reset_sync (
+    .clk(rd_clk),
+    .rst(1'b0),
+    .d(wr_in_reset),
+    .q(wr_reset_seen)
+  );
+
+  assign wr_clear = wr_rst & rd_reset_seen;
+  assign rd_clear = rd_rst & wr_reset_seen;
 
   // Storage
   cru_ram_1r1w_128x64 u_ram (
@@ -66,12 +104,16 @@ module cru_cdc_fifo (
   logic [7:0] published;
 
   always_ff @(posedge wr_clk) begin
-    if (wr_rst) begin
+    if (wr_clear) begin
+      wr_next <= 8'd0;
+    end else if (wr_rst) begin
       wr_next <= published;
     end else if (wr_reserve) begin
       wr_next <= wr_next + 8'd1;
     end
-    if (wr_publish && !wr_rst) begin
+    if (wr_clear) begin
+      published <= 8'd0;
+    end else if (wr_publish && !wr_rst) begin
       published <= wr_publish_end;
     end
   end
@@ -86,11 +128,11 @@ module cru_cdc_fifo (
     .q(publish_ack_sync)
   );
 
-  // In reset the writer hands its pointer over again after every
-  // acknowledge, so a reader that powered up with another value takes the
-  // writer's before its own reset ends.
   always_ff @(posedge wr_clk) begin
-    if (publish_ack_sync == publish_toggle && (publish_hold != published || wr_rst)) begin
+    if (wr_clear) begin
+      publish_hold <= 8'd0;
+      publish_toggle <= 1'b0;
+    end else if (publish_ack_sync == publish_toggle && publish_hold != published) begin
       publish_hold <= published;
       publish_toggle <= ~publish_toggle;
     end
@@ -145,7 +187,10 @@ module cru_cdc_fifo (
   );
 
   always_ff @(posedge rd_clk) begin
-    if (publish_toggle_sync != publish_ack) begin
+    if (rd_clear) begin
+      publish_seen <= 8'd0;
+      publish_ack <= 1'b0;
+    end else if (publish_toggle_sync != publish_ack) begin
       publish_seen <= publish_hold;
       publish_ack <= publish_toggle_sync;
     end
@@ -159,7 +204,10 @@ module cru_cdc_fifo (
   assign published_ahead = publish_seen - rd_head;
 
   always_ff @(posedge rd_clk) begin
-    if (rd_rst) begin
+    if (rd_clear) begin
+      rd_head <= 8'd0;
+      rd_count <= 8'd0;
+    end else if (rd_rst) begin
       rd_head <= publish_seen;
       rd_count <= 8'd0;
     end else begin
@@ -175,10 +223,15 @@ module cru_cdc_fifo (
   logic [7:0] freed;
 
   always_ff @(posedge rd_clk) begin
-    if (freed != rd_head) begin
-      freed <= freed + 8'd1;
+    if (rd_clear) begin
+      freed <= 8'd0;
+      freed_gray <= 8'd0;
+    end else begin
+      if (freed != rd_head) begin
+        freed <= freed + 8'd1;
+      end
+      freed_gray <= binary_to_gray(freed);
     end
-    freed_gray <= binary_to_gray(freed);
   end
 
   // Flush status

@@ -5,8 +5,8 @@ module cru_tb;
   import cru_tb_pkg::*;
 
   // Minimum reset lengths, in cycles of each reset's own clock
-  localparam int TREE_RESET_CYCLES = 17;
-  localparam int NOC_RESET_CYCLES = 18;
+  localparam int TREE_RESET_CYCLES = 11;
+  localparam int NOC_RESET_CYCLES = 12;
   localparam int REG_RESET_CYCLES = 1;
 
   localparam real NOC_PERIOD = 0.909;
@@ -1714,9 +1714,16 @@ module cru_tb;
     set_route(RESET_LOOP, make_route(7'b100_0000, 0, 1'b1, 7'b100_0000));
     tag = post_random_reduction(RESET_LOOP, OP_SUM, TYPE_FP64, 30);
     board.make_tag_optional(tag);
+    // the tree reset lies inside the stream reset, overlapping it by the
+    // minimum of 11 tree cycles
     fork
-      pulse_tree_reset(TREE_RESET_CYCLES);
-      pulse_noc_reset(NOC_RESET_CYCLES);
+      begin
+        @(negedge clk_noc);
+        rst_noc_n = 1'b0;
+        pulse_tree_reset(TREE_RESET_CYCLES);
+        @(negedge clk_noc);
+        rst_noc_n = 1'b1;
+      end
       pulse_reg_reset(REG_RESET_CYCLES);
       begin
         tree_cycles(2);

@@ -11,8 +11,8 @@ module reset_x_tb #(
   localparam real SCAN_PERIOD = 10.0;
 
   // Minimum reset lengths, in cycles of each reset's own clock
-  localparam int TREE_RESET_CYCLES = 17;
-  localparam int NOC_RESET_CYCLES = 18;
+  localparam int TREE_RESET_CYCLES = 11;
+  localparam int NOC_RESET_CYCLES = 12;
   localparam int REG_RESET_CYCLES = 1;
 
   // Clocks, all running from the start

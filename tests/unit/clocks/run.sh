@@ -24,13 +24,20 @@ summary=()
 
 # Runs that must pass, and runs with a planted fault that must fail
 passing=("test=traffic seed=1" "test=traffic seed=2" "test=resets seed=1" "test=resets seed=2"
-         "test=crossing seed=1" "test=crossing seed=2" "test=rate seed=1")
+         "test=crossing seed=1" "test=crossing seed=2" "test=both seed=1" "test=both seed=2" "test=rate seed=1")
 for seed in $(seq 11 30); do
   # Short runs from a new drawn start state each
   passing+=("test=powerup seed=$seed")
 done
 inject_faults=("test=traffic fault=word" "test=traffic fault=lose" "test=traffic fault=count")
 eject_faults=("test=traffic fault=word" "test=traffic fault=lose" "test=traffic fault=axi")
+
+# Runs from an unknown start, in the four-state simulator only
+unknown_passing=()
+for seed in $(seq 41 50); do
+  unknown_passing+=("test=xstart seed=$seed")
+done
+unknown_faults=("test=xstart seed=41 fault=noclear" "test=xstart seed=42 fault=gray")
 
 judge() {
   local name=$1 log=$2 status=$3 expect=$4 bench=$5
@@ -94,10 +101,13 @@ run_poppy() {
   local status=0
   local seed
   seed=$(echo "$words" | sed -n 's/.*seed=\([0-9]*\).*/\1/p')
-  # The buffer pointers have no reset, so they start at drawn values
+  # The buffer starts at drawn values, or unknown in the xstart runs
+  local start=(--two-state=random:"${seed:-7}" --two-state-module cru_cdc_fifo)
+  if [[ "$words" == *test=xstart* ]]; then
+    start=()
+  fi
   # shellcheck disable=SC2046
-  timeout 600 poppy sim --threads 4 --top "$top" --seed "${seed:-7}" \
-    --two-state=random:"${seed:-7}" --two-state-module cru_cdc_fifo \
+  timeout 600 poppy sim --threads 4 --top "$top" --seed "${seed:-7}" "${start[@]}" \
     "${common[@]}" "$root/rtl/cru_$bench.sv" "$here/$top.sv" -v "$cells" $(plusargs "$words") > "$log" 2>&1 || status=$?
   judge "$name" "$log" "$status" "$expect" "$bench"
 }
@@ -117,6 +127,16 @@ for sim in verilator poppy; do
   for words in "${eject_faults[@]}"; do
     "run_$sim" eject "$words" fail
   done
+  if [ "$sim" = poppy ]; then
+    for bench in inject eject; do
+      for words in "${unknown_passing[@]}"; do
+        run_poppy "$bench" "$words" pass
+      done
+      for words in "${unknown_faults[@]}"; do
+        run_poppy "$bench" "$words" fail
+      done
+    done
+  fi
 done
 
 printf '%s\n' "${summary[@]}" | tee "$out/summary.txt"

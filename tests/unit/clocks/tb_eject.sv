@@ -9,8 +9,10 @@ module tb_eject;
   localparam int MAX_WORDS = 33;
   localparam real NOC_PERIOD = 0.909;
   localparam real TREE_PERIOD = 0.941;
-  localparam int RESET_MIN_TREE = 17;
-  localparam int RESET_MIN_NOC = 18;
+  localparam int RESET_MIN_TREE = 11;
+  localparam int RESET_MIN_NOC = 12;
+  localparam real RESET_OVERLAP = 10.2;
+  localparam real RESET_APART = 5.6;
 
   typedef enum int {
     UNSENT,
@@ -37,9 +39,10 @@ module tb_eject;
   logic rst_noc;
   logic rst_tree;
 
+  // Each clock starts two periods late, as behind a controller mux
   initial begin
     clk_noc = 1'b0;
-    #($urandom_range(0, 900) * 1ps);
+    #(2 * NOC_PERIOD + $urandom_range(0, 900) * 1ps);
     forever begin
       #0.455 clk_noc = 1'b1;
       #0.454 clk_noc = 1'b0;
@@ -48,7 +51,7 @@ module tb_eject;
 
   initial begin
     clk_tree = 1'b0;
-    #($urandom_range(0, 900) * 1ps);
+    #(2 * TREE_PERIOD + $urandom_range(0, 900) * 1ps);
     forever begin
       #0.471 clk_tree = 1'b1;
       #0.470 clk_tree = 1'b0;
@@ -136,6 +139,7 @@ module tb_eject;
   // Figures
   realtime quiet_noc_worst;
   realtime quiet_tree_worst;
+  realtime quiet_both_worst;
   int      rate_words;
   int      iterations;
 
@@ -338,10 +342,13 @@ module tb_eject;
   endtask
 
   // Quiet time after each reset, up to the first word taken by the buffer
-  // after a tree reset or sent on the stream after a noc reset
-  task automatic wait_first_word(input bit after_tree);
+  // after a tree reset or sent on the stream after a noc reset or both
+  // (after 0 noc, 1 tree, 2 both, 3 not counted)
+  task automatic wait_first_word(input int after);
     int words_before;
     realtime start;
+    bit after_tree;
+    after_tree = (after == 1);
     start = $realtime;
     words_before = after_tree ? taken_words : received_words;
     for (int edge_count = 0; edge_count < 2200; edge_count++) begin
@@ -354,9 +361,11 @@ module tb_eject;
       if (send_tag < packets_made) begin
         fail("no word moved in the 2 us after a reset");
       end
+    end else if (after == 2) begin
+      quiet_both_worst = ($realtime - start > quiet_both_worst) ? $realtime - start : quiet_both_worst;
     end else if (after_tree) begin
       quiet_tree_worst = ($realtime - start > quiet_tree_worst) ? $realtime - start : quiet_tree_worst;
-    end else begin
+    end else if (after == 0) begin
       quiet_noc_worst = ($realtime - start > quiet_noc_worst) ? $realtime - start : quiet_noc_worst;
     end
   endtask
@@ -378,6 +387,122 @@ module tb_eject;
       reset_noc(RESET_MIN_NOC);
     end
   endtask
+
+  // Both resets after the next change of a crossing register, counted in
+  // edges of either clock. Overlapping pins fall and rise up to 4 ns apart
+  // and stay low together for exactly the minimum overlap. Separate pins
+  // leave exactly the minimum gap from one rise to the other fall, and the
+  // quiet time after them is not counted, since it may include a flush.
+  task automatic reset_both_at_crossing(input bit on_freed, input bit apart, input int offset, output int after);
+    bit tree_first;
+    bit tree_rises_first;
+    tree_first = 1'($urandom_range(0, 1));
+    tree_rises_first = 1'($urandom_range(0, 1));
+    if (on_freed) begin
+      @(dut.u_fifo.freed_gray);
+    end else begin
+      @(dut.u_fifo.publish_toggle);
+    end
+    if (offset % 2 == 0) begin
+      repeat (offset) @(posedge clk_tree);
+    end else begin
+      repeat (offset) @(posedge clk_noc);
+    end
+    #0.1;
+    after = apart ? 3 : 2;
+    if (apart && tree_first) begin
+      reset_tree(RESET_MIN_TREE);
+      #(RESET_APART);
+      reset_noc(RESET_MIN_NOC);
+    end else if (apart) begin
+      reset_noc(RESET_MIN_NOC);
+      #(RESET_APART);
+      reset_tree(RESET_MIN_TREE);
+    end else begin
+      if (tree_first) begin
+        rst_tree_n = 1'b0;
+        #($urandom_range(0, 4000) * 1ps);
+        rst_noc_n = 1'b0;
+      end else begin
+        rst_noc_n = 1'b0;
+        #($urandom_range(0, 4000) * 1ps);
+        rst_tree_n = 1'b0;
+      end
+      #(RESET_OVERLAP);
+      if (tree_rises_first) begin
+        rst_tree_n = 1'b1;
+        #($urandom_range(0, 4000) * 1ps);
+        rst_noc_n = 1'b1;
+      end else begin
+        rst_noc_n = 1'b1;
+        #($urandom_range(0, 4000) * 1ps);
+        rst_tree_n = 1'b1;
+      end
+    end
+  endtask
+
+  // Control outputs must be known from the end of the first resets on
+  bit outputs_checked;
+
+  always @(negedge clk_noc) begin
+    if (outputs_checked && ($isunknown(axis_tvalid) || (axis_tvalid && $isunknown({axis_tlast, axis_tdata})))) begin
+      fail("axis_tvalid, or tlast or tdata with tvalid, unknown");
+    end
+  end
+
+  always @(negedge clk_tree) begin
+    if (outputs_checked && $isunknown(wr_space)) begin
+      fail("wr_space unknown");
+    end
+  end
+
+  // Every pointer and handover register reads zero after each edge of a
+  // clear, which the minimum overlap of the resets counts on. Sampling
+  // starts at the first rising edge, because the two-state simulator can
+  // show an unsettled clear at time zero.
+  bit reader_clearing;
+  bit writer_clearing;
+  bit reader_running;
+  bit writer_running;
+
+  always @(posedge clk_noc) begin
+    reader_running = 1'b1;
+  end
+
+  always @(posedge clk_tree) begin
+    writer_running = 1'b1;
+  end
+
+  always @(negedge clk_noc) begin
+    if (reader_clearing && {dut.u_fifo.rd_head, dut.u_fifo.rd_count, dut.u_fifo.freed, dut.u_fifo.freed_gray,
+                             dut.u_fifo.publish_seen, dut.u_fifo.publish_ack} !== '0) begin
+      fail("a reader register is not zero after an edge of the clear");
+    end
+    reader_clearing = reader_running && dut.u_fifo.rd_clear === 1'b1;
+  end
+
+  always @(negedge clk_tree) begin
+    if (writer_clearing && {dut.u_fifo.wr_next, dut.u_fifo.published, dut.u_fifo.publish_hold,
+                             dut.u_fifo.publish_toggle} !== '0) begin
+      fail("a writer register is not zero after an edge of the clear");
+    end
+    writer_clearing = writer_running && dut.u_fifo.wr_clear === 1'b1;
+  end
+
+  // Without the reset views neither side clears, so a start from unknown
+  // values must leave the outputs unknown. A Gray pointer held at one
+  // through the first clear must be caught by the check above.
+  initial begin
+    if ($test$plusargs("fault=noclear")) begin
+      force dut.u_fifo.rd_reset_seen = 1'b0;
+      force dut.u_fifo.wr_reset_seen = 1'b0;
+    end
+    if ($test$plusargs("fault=gray")) begin
+      force dut.u_fifo.freed_gray = 8'h01;
+      #8;
+      release dut.u_fifo.freed_gray;
+    end
+  end
 
   // A word changed while tready is low must be caught by the stream check
   assign stream_data = axis_tdata ^ corrupt_mask;
@@ -404,7 +529,7 @@ module tb_eject;
       seed = 1;
     end
     void'($urandom(seed));
-    packet_target = (test_name == "rate") ? 400 : (test_name == "powerup") ? 60 : 1500;
+    packet_target = (test_name == "rate") ? 400 : (test_name == "powerup") ? 60 : (test_name == "xstart") ? 200 : 1500;
     gap_percent = 20;
     ready_percent = 70;
     last_delivered = -1;
@@ -437,17 +562,18 @@ module tb_eject;
       dut.u_fifo.publish_seen = drawn + 8'($urandom_range(1, 200));
     end
 
-    // Both resets together at their minimum length, from a random start.
-    // The pins start high for an instant so that the reset synchronizers see
-    // a falling edge whatever their drawn start values are.
+    // Both resets together for the minimum overlap, from a random or unknown
+    // start. The pins start high for an instant so that the reset
+    // synchronizers see a falling edge whatever their start values are.
     rst_noc_n = 1'b1;
     rst_tree_n = 1'b1;
     #0.01;
     rst_noc_n = 1'b0;
     rst_tree_n = 1'b0;
-    #(RESET_MIN_TREE * TREE_PERIOD);
+    #(RESET_OVERLAP);
     rst_tree_n = 1'b1;
     rst_noc_n = 1'b1;
+    outputs_checked = 1'b1;
     for (int tag = 0; tag < packet_target; tag++) begin
       make_packet(tag);
     end
@@ -463,7 +589,7 @@ module tb_eject;
     sending_enabled = 1'b1;
 
     case (test_name)
-      "traffic", "powerup": begin
+      "traffic", "powerup", "xstart": begin
         while (send_tag < packets_made) begin
           gap_percent = $urandom_range(0, 80);
           ready_percent = $urandom_range(20, 100);
@@ -492,6 +618,19 @@ module tb_eject;
             #($urandom_range(100, 300) * 1ns);
             reset_at_crossing(kind[0], kind[1], offset);
             wait_first_word(kind[0]);
+            iterations++;
+          end
+        end
+      end
+      "both": begin
+        int after;
+        gap_percent = 0;
+        for (int offset = 0; offset < 12 && send_tag < packets_made - 200; offset++) begin
+          for (int kind = 0; kind < 4 && send_tag < packets_made - 200; kind++) begin
+            #($urandom_range(100, 300) * 1ns);
+            ready_percent = $urandom_range(50, 100);
+            reset_both_at_crossing(kind[0], kind[1], offset, after);
+            wait_first_word(after);
             iterations++;
           end
         end
@@ -525,9 +664,9 @@ module tb_eject;
 
     $display("RESULT test=%s seed=%0d packets=%0d delivered=%0d words=%0d at_risk_skipped=%0d resets=%0d errors=%0d",
              test_name, seed, packets_made, delivered_packets, delivered_words, risk_skipped, iterations, errors);
-    if (test_name == "resets" || test_name == "crossing") begin
-      $display("RESULT quiet_after_noc_reset_ns=%0.1f quiet_after_tree_reset_ns=%0.1f", quiet_noc_worst,
-               quiet_tree_worst);
+    if (test_name == "resets" || test_name == "crossing" || test_name == "both") begin
+      $display("RESULT quiet_after_noc_reset_ns=%0.1f quiet_after_tree_reset_ns=%0.1f quiet_after_both_ns=%0.1f",
+               quiet_noc_worst, quiet_tree_worst, quiet_both_worst);
     end
     if (test_name == "rate") begin
       $display("RESULT words_per_tree_cycle=%0.3f", rate_words * TREE_PERIOD / 2000.0);
