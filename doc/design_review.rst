@@ -84,7 +84,7 @@ No requirement was eased. The last column names the testbench run
    * - S1
      - On a 2x2 square, classes A (root X) and B (root W) both reach children Y and Z. At Y, A owns the ejection stream and B waits; at Z the reverse. The waiting words fill the FIFOs, so neither root gets credit to finish.
      - serious
-     - Whole-packet admission at every sender and destination; the down FIFO grows from 16 to 49 words (one packet plus the credit loop) to keep full rate.
+     - Whole-packet admission at every sender and destination; the down FIFO grows from 16 to 53 words (one packet, the credit loop and the transmitter's own four cycles) to keep full rate.
      - Protocol model, square case; ``down_block``, ``workload``
    * - S2
      - A clock mux powers up with its test-side select flop at 1. Its clock is stopped, so it never clears and the functional clock never starts.

@@ -129,7 +129,7 @@ Credits
 
 Each channel is credit controlled, one credit per word. The up channel has
 128 credits, one per entry of the receiver's link buffer. The down channel
-has 49 credits, one per entry of the receiver's down FIFO. A receiver returns
+has 53 credits, one per entry of the receiver's down FIFO. A receiver returns
 one credit for each entry that it frees, at most one pulse per channel per
 cycle, and returns the credits of all its free entries when a link comes up.
 A transmitter never sends a word without a credit for it.
@@ -137,9 +137,10 @@ A transmitter never sends a word without a credit for it.
 On the down channel a transmitter starts a packet only when it holds credits
 for the whole packet (length + 1 words), so a down packet never waits for
 credit once its header has been sent. Up packets are sent word by word as
-credits allow. 49 down credits cover the longest packet (33 words) and a
-credit loop of 16 cycles, so back-to-back down packets run at one word per
-cycle.
+credits allow. 53 down credits cover the longest packet (33 words), a credit
+loop of 16 cycles and the 4 cycles from the edge on which a transmitter
+registers a credit to the edge on which a header admitted with it reaches
+its pins, so back-to-back down packets run at one word per cycle.
 
 The link layer outside the block may add up to 4 register stages in each
 direction. It delivers the words, markers and credit pulses of one direction

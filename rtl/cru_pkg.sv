@@ -8,7 +8,7 @@ package cru_pkg;
   localparam int LOCAL_SOURCE = 6;
   localparam int MAX_DATA_WORDS = 32;
   localparam int UP_DEPTH = 128;
-  localparam int DOWN_DEPTH = 49;
+  localparam int DOWN_DEPTH = 53;
   localparam int STREAM_DEPTH = 128;
   localparam int ROUTE_BITS = 28;
   localparam int NODE_STAGES = 3;

@@ -5,7 +5,7 @@ package cru_tb_pkg;
   localparam int LINKS = 6;
   localparam int EJECT = 6;
   localparam int UP_CREDITS = 128;
-  localparam int DOWN_CREDITS = 49;
+  localparam int DOWN_CREDITS = 53;
   localparam int QUIET_CYCLES = 32;
   localparam int REQUEST_INTERVAL = 128;
 

@@ -1,0 +1,3 @@
+run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,record
+first_synthesis,2026-12-23,,synthesis LEAVES=4,-245,,,,,17231,first_synthesis.rst
+down_credits,2026-12-23,,bench workload,,,,,,,down_credits.rst
