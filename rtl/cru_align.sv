@@ -221,6 +221,7 @@ module cru_align
   logic start;
   logic header_slot;
   logic flush_now;
+  logic flush_behind;
 
   assign second_now = second_due[0];
   assign packet_open = (words_left != '0);
@@ -233,6 +234,7 @@ module cru_align
               && ((cand_action == ACTION_UNROUTED) || room_ok);
   assign header_slot = start && (cand_action != ACTION_UNROUTED);
   assign flush_now = (cand_state == CAND_FLUSH);
+  assign flush_behind = !slot_free && (packet_head.cls == flush_class);
 
   // Every 3-bit index reads a defined entry
   assign head_by_index = {header_t'('0), head};
@@ -438,7 +440,7 @@ module cru_align
     end
     settled = 1'b1;
     for (int source = 0; source < SOURCES; source++) begin
-      if (!head_valid[source] && ((head_read[source] != '0) || head_here[source])) begin
+      if (!busy[source] && !head_valid[source] && ((head_read[source] != '0) || head_here[source])) begin
         settled = 1'b0;
       end
     end
@@ -475,10 +477,13 @@ module cru_align
           if (start) begin
             cand_state <= CAND_IDLE;
             rr_start <= next_source(cand_source);
+          end else if (flush_req) begin
+            // A candidate held by the packet in progress gives way and is picked again later
+            cand_state <= CAND_FLUSH_WAIT;
           end
         end
         CAND_FLUSH_WAIT: begin
-          if (slot_free && settled) begin
+          if (settled && !flush_behind) begin
             cand_state <= CAND_FLUSH;
           end
         end
@@ -540,10 +545,13 @@ module cru_align
     end
   end
 
+  // A flush of another class passes the packet being issued. Its sources are
+  // left alone, because their head packet is the one in progress and the header
+  // register already holds the packet after it.
   always_ff @(posedge clk) begin
     if (cand_state == CAND_FLUSH_WAIT) begin
       for (int source = 0; source < SOURCES; source++) begin
-        flush_mask[source] <= head_valid[source] && (head[source].cls == flush_class);
+        flush_mask[source] <= head_valid[source] && !busy[source] && (head[source].cls == flush_class);
       end
     end
   end
@@ -725,7 +733,9 @@ module cru_align
 
   assign queue_valid = done_header || done_result;
   assign queue_word = done_header ? header_word(done.head) : tree_data;
-  assign queue_err = done_header ? done.head.error : tree_err;
+  // Headers leave with the word error bit low, because their own error is bit 24
+  // and the word bit marks only data that a link restart padded
+  assign queue_err = done_header ? 1'b0 : tree_err;
   assign queue_dest = done_header ? done.dest : packet_dest;
 
   always_ff @(posedge clk) begin

@@ -10,7 +10,7 @@ KIT_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 
 SEEDS ?= 1 2 3
 ALIGN_LEAVES ?= 4 5 6
-ALIGN_TESTS := random rate rate_snoop rate_local two_pass barrier mismatch unrouted flush
+ALIGN_TESTS := random rate rate_snoop rate_local two_pass barrier mismatch unrouted flush flush_busy
 
 BENCHES := $(BUILD)/route/tb $(BUILD)/leaf_select_6/tb $(BUILD)/leaf_select_4/tb $(BUILD)/reg_port/tb \
            $(foreach leaves,$(ALIGN_LEAVES),$(BUILD)/align_$(leaves)/tb)

@@ -517,8 +517,8 @@ module tb_align;
       open_header[dest] = word;
       open_length[dest] = int'(word[HDR_LENGTH_LSB +: 6]);
       open_count[dest] = 0;
-      if (err != word[HDR_ERROR_BIT]) begin
-        fail($sformatf("header %h at destination %0d with res_err %0d", word, dest, err));
+      if (err) begin
+        fail($sformatf("header %h at destination %0d with res_err set", word, dest));
       end
     end else begin
       if (open_length[dest] < 0) begin
@@ -776,7 +776,10 @@ module tb_align;
     end
   endtask
 
-  task automatic flush(input int cls, input int count);
+  int flush_waited = 0;
+  int flush_pending [SOURCES];
+
+  task automatic flush(input int cls, input int count, input int limit = 1000);
     int flushed_before;
     int waited;
     flushed_before = seen_flushed;
@@ -788,14 +791,19 @@ module tb_align;
       @(posedge clk);
       #0.1;
       waited++;
-    end while (!flush_ack && waited < 1000);
+    end while (!flush_ack && waited < limit);
+    flush_waited = waited;
+    for (int source = 0; source < SOURCES; source++) begin
+      flush_pending[source] = pending_size(source);
+    end
     @(negedge clk);
     flush_req = 1'b0;
     @(posedge clk);
     #0.1;
     checks++;
-    if (waited >= 1000 || seen_flushed - flushed_before != count) begin
-      fail($sformatf("flush of class %0d discarded %0d heads, expected %0d", cls, seen_flushed - flushed_before, count));
+    if (waited >= limit || seen_flushed - flushed_before != count) begin
+      fail($sformatf("flush of class %0d discarded %0d heads in %0d cycles, expected %0d within %0d", cls,
+                     seen_flushed - flushed_before, waited, count, limit));
     end
     expected_flushed += count;
   endtask
@@ -897,6 +905,83 @@ module tb_align;
     drain(timeout_cycles);
   endtask
 
+  // A flush of one class while a packet of another stalls mid-way, and of the
+  // stalled class itself, which must wait for the end of that packet
+  task automatic test_flush_busy();
+    int first;
+    routes[40] = make_route(7'b1000011, 2, 1'b0);
+    routes[41] = make_route(7'b0011101, 1, 1'b0);
+    routes[43] = make_route(7'b0100000, 0, 1'b0);
+    stall_percent = 0;
+    skew_cycles = 0;
+    gap_percent = 0;
+
+    // Class 40 on sources 0, 1 and the cores, source 1 stopping after 4 of its 13 words
+    send_round(40, 7'b1000011, OP_SUM, TYPE_UINT, 12, TWIST_NONE, -1);
+    first = pending_last[1] - 12;
+    pending[1][first + 3].delay = 600;
+
+    // Class 41 heads on sources 2 and 3 that can't meet, the data of source 3
+    // still to arrive, and a whole class-41 round queued behind them. The round
+    // puts a class-41 header right behind class 40 on source 0, and source 4
+    // sends its part only after the flush.
+    send_round(41, 7'b0000100, OP_XOR, TYPE_UINT, 6, TWIST_NONE, -1);
+    send_round(41, 7'b0001000, OP_XOR, TYPE_UINT, 9, TWIST_NONE, -1);
+    pending[3][pending_last[3] - 9].delay = 200;
+    send_round(41, 7'b0011101, OP_MIN, TYPE_SINT, 5, TWIST_NONE, -1);
+    next_write[4] = cycle + 400;
+
+    // Class 43 from source 5 alone, whose candidate waits for the end of class 40
+    // when the flush is raised
+    send_round(43, 7'b0100000, OP_OR, TYPE_UINT, 2, TWIST_NONE, -1);
+    ready_percent = 100;
+
+    // A class-41 packet from the cores, which have no snoop, lands behind class
+    // 40 after it has started, so its header is not yet read
+    repeat (70) @(posedge clk);
+    send_round(41, 7'b1000000, OP_AND, TYPE_UINT, 1, TWIST_NONE, -1);
+    repeat (10) @(posedge clk);
+    #0.1;
+    checks++;
+    if (waiting_results(40) != 1 || pending_size(1) == 0 || pending_size(LOCAL_SOURCE) != 0) begin
+      fail("class 40 is not stalled mid-packet with the cores' packet behind it when the flush is raised");
+    end
+    flush(41, 2, 40);
+    $display("tb_align flush_busy: class 41 flushed %0d cycles after the request, class 40 stalled", flush_waited);
+    checks++;
+    if (flush_pending[1] == 0) begin
+      fail($sformatf("flush of class 41 waited %0d cycles, for the end of class 40", flush_waited));
+    end
+    checks++;
+    if (flush_pending[3] == 0) begin
+      fail("the flushed packet of source 3 had no words still to arrive");
+    end
+    drain(timeout_cycles);
+    checks++;
+    if (popped_total[3] != 10 + 6) begin
+      fail($sformatf("source 3 popped %0d words, expected %0d", popped_total[3], 10 + 6));
+    end
+
+    // Class 40 again, stalled, with a class-40 head behind it on source 0 alone
+    send_round(40, 7'b1000011, OP_AND, TYPE_UINT, 12, TWIST_NONE, -1);
+    first = pending_last[1] - 12;
+    pending[1][first + 3].delay = 300;
+    send_round(40, 7'b0000001, OP_AND, TYPE_UINT, 3, TWIST_NONE, -1);
+    repeat (60) @(posedge clk);
+    #0.1;
+    checks++;
+    if (waiting_results(40) != 1 || pending_size(1) == 0) begin
+      fail("the second class-40 packet is not stalled when the flush is raised");
+    end
+    flush(40, 1, 1000);
+    $display("tb_align flush_busy: class 40 flushed %0d cycles after the request, at the end of its packet", flush_waited);
+    checks++;
+    if (flush_pending[1] != 0) begin
+      fail($sformatf("flush of class 40 taken after %0d cycles, inside its own packet", flush_waited));
+    end
+    drain(timeout_cycles);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -928,6 +1013,7 @@ module tb_align;
       "mismatch": test_mismatch();
       "unrouted": test_unrouted();
       "flush": test_flush();
+      "flush_busy": test_flush_busy();
       default: fail($sformatf("no test %s", test_name));
     endcase
 
