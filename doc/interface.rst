@@ -192,9 +192,12 @@ restart before it carries words. The port has three states.
    * - Quiet for 32 cycles and closing done
      - Quiet
      - Send a reply marker, enter Up and return the credits of all free entries.
-   * - Reply received
+   * - Reply received 16 cycles or more after the port's last request left its pins
      - Down
      - Enter Up and return the credits of all free entries.
+   * - Reply received less than 16 cycles after the port's last request left its pins
+     - Down
+     - Ignored. It answers an older request, and the partner will answer the latest one.
    * - Reply received
      - Quiet or Up
      - Ignored.
@@ -207,6 +210,10 @@ room, because its whole length was credited. A result that contains a closed
 packet's words carries the error bit on those words, and the ejection port
 sets the error flag of its header (see Ejection stream). Every closed packet
 counts once in ``COUNT_CUT``.
+
+A port sends no credit pulse in the cycle of its own reply marker. Credits
+still owed when a port enters Quiet are dropped, because entering Up returns
+every free entry.
 
 ``STATUS`` shows which links are Up.
 

@@ -177,9 +177,15 @@ The restart protocol is in the interface document. Its request and reply
 markers are distinguished by ``_vc`` (second review, case 5): a request is
 answered by every port that is Down or Up, a reply is never answered, and a
 port that is Down repeats its request every 128 cycles, so a request lost
-while the partner is in reset is sent again. The 128-cycle retry is longer
-than the 32-cycle quiet time plus the credit loop, so a repeated request
-never reaches a partner that has already answered the first one. The quiet
+while the partner is in reset is sent again. A reply that answers an older
+request can still cross the port's latest request on the link, when the
+port is reset again during the partner's quiet time or when the partner's
+quiet time stretches past 128 cycles while it waits for buffer space to
+close a packet. Taken in Down, such a reply would mix the credits of two
+incarnations of the partner. The protocol model found both cases (see
+PAITA-CRU protocol models), so a port in Down ignores a reply that arrives
+less than 16 cycles, one round trip, after its last request left its pins.
+The quiet
 time of 32 cycles is twice the credit loop, so every credit pulse and word of
 the partner's old state has arrived and been dropped before the link comes
 up.
