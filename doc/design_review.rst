@@ -20,7 +20,7 @@ No requirement was eased. The last column names the testbench run
      - Classes 10 and 20 rooted at P with contributors link 0 and link 3. The node below link 0 sends class 20 first and the node below link 3 sends class 10 first, so P's two heads hold different classes for good.
      - serious
      - Route rule 1 (equal contributor sets on a shared up link). ``STATUS`` reports long head waits and ``FLUSH`` recovers a violation.
-     - Protocol model, case R1; ``flush``
+     - Protocol model ``align_classes_r1``; ``flush``
    * - R2
      - Eight down credits and one link-layer stage each way give an 8-cycle loop; every further stage costs 2 cycles, so a longer link layer cuts the down rate.
      - serious
@@ -30,7 +30,7 @@ No requirement was eased. The last column names the testbench run
      - On a four-node ring, class 10's down tree runs X0 to X3 and class 20's X2 to X1, both along +x. Each 33-word packet holds a transmit port the other needs.
      - serious
      - Route rule 2 (no cycle of link channels among down trees in flight). A down packet is admitted only with every destination's room in hand.
-     - Protocol model, ring case; ``down_block``
+     - Protocol model ``align_ring_r2``; ``down_block``
    * - R4
      - A machine-wide class whose root has six child links and the local cores has 7 sources, so with 6 leaves it runs at half rate.
      - serious
@@ -40,7 +40,7 @@ No requirement was eased. The last column names the testbench run
      - One end of a link resets alone. An idle partner returns no credits, so the reset end never sends; a busy partner overruns it; a cut packet's tail reads as the next packet.
      - serious
      - Link restart with request and reply markers, words and credits ignored until the exchange, partial packets closed with the error bit, credits returned afterwards.
-     - Protocol model, link case; ``restart``
+     - Protocol model ``link_window``; ``restart``
    * - R6
      - A tree reset during ejection drops ``tvalid`` before ``tready``; a noc reset mid-issue makes the next header read as a data word; a pointer reset jumps several Gray bits at once.
      - serious
@@ -85,7 +85,7 @@ No requirement was eased. The last column names the testbench run
      - On a 2x2 square, classes A (root X) and B (root W) both reach children Y and Z. At Y, A owns the ejection stream and B waits; at Z the reverse. The waiting words fill the FIFOs, so neither root gets credit to finish.
      - serious
      - Whole-packet admission at every sender and destination; the down FIFO grows from 16 to 53 words (one packet, the credit loop and the transmitter's own four cycles) to keep full rate.
-     - Protocol model, square case; ``down_block``, ``workload``
+     - Protocol model ``align_square_word``; ``down_block``, ``workload``
    * - S2
      - A clock mux powers up with its test-side select flop at 1. Its clock is stopped, so it never clears and the functional clock never starts.
      - serious
@@ -100,9 +100,19 @@ No requirement was eased. The last column names the testbench run
      - Cores at two leaves inject classes 1 and 2 in opposite orders; the parent's heads never match though every rule holds.
      - serious
      - Route rule 4: cores inject classes in flight at once in one machine-wide order. ``FLUSH`` recovers a violation.
-     - Protocol model, injection-order case; ``flush``
+     - Protocol model ``align_order_r4``; ``flush``
    * - S5
      - Restart markers can't tell a request from a reply, so the exchange either loops or hangs when one request is lost.
      - serious
      - Request and reply markers by ``_vc``; every request answered, no reply answered, an unanswered request repeated every 128 cycles.
-     - Protocol model, link case; ``restart``
+     - Protocol model ``link_window``; ``restart``
+   * - S6
+     - A port is reset again while its partner is quiet, or the partner's quiet time stretches past the 128-cycle retry while it waits for buffer space. The reply to the older request crosses the newer request, and the port, in Down, takes it and mixes the credits of two incarnations of its partner.
+     - serious
+     - A port in Down ignores a reply less than 16 cycles after its last request left its pins. Found by the protocol model.
+     - Protocol models ``link_spec_reset`` and ``link_spec_retry`` (counterexamples), ``link_window``; link unit bench
+   * - S7
+     - Back-to-back 33-word down packets with 49 credits and a 16-cycle loop leave 2 empty cycles in 35, because a header is admitted 4 cycles before a returned credit can reach the pins (64,166 Mb/s).
+     - serious
+     - 53 down credits and FIFO words. Found by the workload run.
+     - ``workload``, ``bench_down_mbps``
