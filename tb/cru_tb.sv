@@ -1212,9 +1212,9 @@ module cru_tb;
     set_route(ROOTED, make_route(7'b000_1000, 0, 1'b1, 7'b100_0100));
     partners[2].withhold[1] = 1'b1;
 
-    // 33 words leave 16 credits, 16 words fit exactly, then none is left
+    // 33 words leave 20 credits, 20 words fit exactly, then none is left
     void'(post_down(5, make_part(BLOCKED, OP_SUM, TYPE_UNSIGNED, MAX_LENGTH)));
-    void'(post_down(5, make_part(BLOCKED, OP_SUM, TYPE_UNSIGNED, 15)));
+    void'(post_down(5, make_part(BLOCKED, OP_SUM, TYPE_UNSIGNED, DOWN_CREDITS - MAX_LENGTH - 2)));
     void'(post_down(5, make_part(BLOCKED, OP_SUM, TYPE_UNSIGNED, 0)));
     void'(post_down(5, make_part(BLOCKED, OP_OR, TYPE_UNSIGNED, 9)));
     tree_cycles(300);
