@@ -1,0 +1,183 @@
+# PAITA-CRU block build
+
+TOP := cru
+LEAVES ?= 4
+THREADS ?= 4
+USE_SLVT ?= 0
+BUILD := build
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_PARAMETERS := LEAVES=$(LEAVES)
+CLOCK_PORTS := clk_tree clk_noc clk_reg scan_clk
+CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
+
+# Kit views
+FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(KIT)/lib/NLDM
+VT_FLAVOURS := RVT LVT SLVT
+
+kit_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+SLOW_LIBS := $(call kit_libs,SS)
+TYPICAL_LIBS := $(call kit_libs,TT)
+FAST_LIBS := $(call kit_libs,FF)
+MACRO_SLOW_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeram7_64x28.lib
+
+# Content stamps
+# A stage depends on a stamp that holds the sha256 of its inputs and its
+# settings. The stamp is rewritten only when that content changes, so fresh
+# timestamps in a new checkout redo nothing and any edit redoes the stage.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@ changed"; fi
+endef
+
+.PHONY: all synth equiv equiv-placed model test FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+include tools/tools.mk
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC := constraints/func.sdc
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES) $(SLOW_LIBS) $(MACRO_SLOW_LIBS), \
+	  $(TOP) $(RTL_PARAMETERS) slvt=$(USE_SLVT) $(SYNTH_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -f $@
+	$(synthesize)
+
+# Equivalence with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_BUDGET ?= 3600
+EQUIV_INPUTS := $(RTL_FILES) $(EQUIV_TOOL_FILES) $(SLOW_LIBS) $(MACRO_SLOW_LIBS)
+PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
+
+equiv: $(EQUIV_DIR)/synth/pass
+
+$(EQUIV_DIR)/synth/inputs.sha256: FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(TOP) $(RTL_PARAMETERS) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/synth/pass: $(EQUIV_DIR)/synth/inputs.sha256 $(SYNTH_NETLIST)
+	$(call prove,$(SYNTH_NETLIST),$(EQUIV_DIR)/synth,plain,$(SYNTH_DIR)/stages)
+
+# The flow's netlist has scan, so scan_en is held at 0 and scan_out is left out
+equiv-placed: $(EQUIV_DIR)/placed/pass
+
+$(EQUIV_DIR)/placed/inputs.sha256: FORCE
+	$(call stamp,$(EQUIV_INPUTS),$(TOP) $(RTL_PARAMETERS) $(EQUIV_VERSION))
+
+$(EQUIV_DIR)/placed/pass: $(EQUIV_DIR)/placed/inputs.sha256 $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(call prove,$(PLACED_NETLIST),$(EQUIV_DIR)/placed,scan,$(SYNTH_DIR)/stages)
+
+# Layout stages
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+.PHONY: floorplan place route
+floorplan place route:
+	@echo "flow/flow.mk is not there yet, so the layout stages can't run" >&2
+	@exit 1
+endif
+
+# Protocol models, outside CI
+model:
+	model/protocol/run.sh
+
+
+# Project checks beside sign-off
+CHECK_DIR := $(BUILD)/checks
+CHECK_ENV := SIM="$(SIM)" SIM_NETLIST_OPTIONS="$(SIM_NETLIST_OPTIONS)" SIM_PARAMETER="$(SIM_PARAMETER)" FLOW_HOME=$(FLOW_HOME)
+RESET_X_NETLIST ?= $(SYNTH_NETLIST)
+VT_DESIGN ?= $(BUILD)/place/place_detail.def
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAIN_FILE ?= $(BUILD)/place/scan_chains.txt
+
+.PHONY: checks check-cases check-reset-x check-reset-x-netlist check-vt-share check-scan-shift \
+  check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault
+
+checks: check-reset-x check-reset-x-netlist check-vt-share check-scan-shift
+
+check-reset-x:
+	$(CHECK_ENV) python3 scripts/check_reset_x.py --leaves $(LEAVES) --out $(CHECK_DIR)/reset_x
+
+check-reset-x-netlist: $(RESET_X_NETLIST)
+	$(CHECK_ENV) python3 scripts/check_reset_x.py --netlist $(RESET_X_NETLIST) --out $(CHECK_DIR)/reset_x_netlist
+
+check-vt-share: $(VT_DESIGN)
+	python3 scripts/check_vt_share.py $(VT_DESIGN)
+
+check-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
+	$(CHECK_ENV) python3 scripts/check_scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) --out $(CHECK_DIR)/scan_shift
+
+# Each check on its hand-made inputs, which must make it fail
+check-cases: check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault
+
+check-reset-x-fault:
+	$(CHECK_ENV) python3 scripts/check_reset_x.py --leaves $(LEAVES) --patch tests/cases/reset_x_valid_without_reset.patch \
+	  --expect-unknown 'link*_tx_valid' --out $(CHECK_DIR)/reset_x_fault
+
+check-vt-share-fault:
+	@mkdir -p $(CHECK_DIR)
+	python3 scripts/check_vt_share.py tests/cases/vt_share_slvt.v > $(CHECK_DIR)/vt_share_fault.log; test $$? -eq 1
+	grep '^CHECK vt_share FAIL slvt_pct=40.0 ' $(CHECK_DIR)/vt_share_fault.log
+
+check-scan-shift-case:
+	$(CHECK_ENV) python3 scripts/check_scan_shift.py tests/cases/scan_chains.v tests/cases/scan_chains.txt \
+	  --out $(CHECK_DIR)/scan_shift_case
+
+check-scan-shift-fault:
+	@mkdir -p $(CHECK_DIR)
+	$(CHECK_ENV) python3 scripts/check_scan_shift.py tests/cases/scan_chains_broken.v tests/cases/scan_chains.txt \
+	  --out $(CHECK_DIR)/scan_shift_fault > $(CHECK_DIR)/scan_shift_fault.log; test $$? -eq 1
+	grep '^chain 1 .* behaves as 3 stages' $(CHECK_DIR)/scan_shift_fault.log
+
+# Clock controllers' testbench, in the simulator and in Verilator
+OCC_TB_VERILATOR := $(OCC_TB_DIR)/verilator
+
+.PHONY: occ-tb
+occ-tb:
+	$(run_occ_tb_simulator)
+	@mkdir -p $(OCC_TB_VERILATOR)
+	verilator --binary --timing -Wno-fatal --x-assign unique --x-initial unique -j $(THREADS) \
+	  -f tb/occ_tb.f --top-module occ_tb -Mdir $(OCC_TB_VERILATOR) > $(OCC_TB_DIR)/verilator_build.log 2>&1 \
+	  || { tail -20 $(OCC_TB_DIR)/verilator_build.log >&2; exit 1; }
+	@set -e; for seed in 1 2; do \
+	  $(OCC_TB_VERILATOR)/Vocc_tb +seed=$$seed > $(OCC_TB_DIR)/verilator_$$seed.log 2>&1; \
+	  grep '^BENCH' $(OCC_TB_DIR)/verilator_$$seed.log | tail -1 | grep -qx 'BENCH PASS'; \
+	done; \
+	for seed in 3 4; do \
+	  $(OCC_TB_VERILATOR)/Vocc_tb +seed=$$seed +verilator+rand+reset+2 +verilator+seed+$$seed > $(OCC_TB_DIR)/verilator_$$seed.log 2>&1; \
+	  grep '^BENCH' $(OCC_TB_DIR)/verilator_$$seed.log | tail -1 | grep -qx 'BENCH PASS'; \
+	done
+	@echo "occ_tb: 4 Verilator runs passed"
+
+# Sign-off groups that CI runs: the bench on the RTL, with mutants, and the
+# constraints and taps of the placed layout
+SIGNOFF := signoff run signoff/$(TOP).toml
+
+.PHONY: signoff-bench signoff-early test
+
+signoff-bench:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+signoff-early: $(PLACE_DIR)/place_detail.def
+	$(SIGNOFF) --early $(PLACE_DIR)/place_detail.def --out $(BUILD)/signoff/early
+
+# The README's test command
+test: signoff-bench occ-tb check-reset-x check-cases place check-floorplan-fault equiv-placed signoff-early check-vt-share check-scan-shift
+	@echo "test: every step passed"
