@@ -6,7 +6,7 @@ module cru
   import cru_pkg::*;
 #(
   parameter int LEAVES = 4,
-  parameter int SCAN_CHAINS = 80
+  parameter int SCAN_CHAINS = 96
 ) (
   input  logic        clk_tree,
   input  logic        clk_noc,
