@@ -15,10 +15,18 @@ EQUIV_VERSION := $(shell $(EQUIV_TOOL) --version 2>/dev/null)
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_TOOL_FILES := $(SYNTH_SCRIPT) tools/tools.mk
 
+# Synthesis reads a copy of the RTL taken as it starts, and the proofs write
+# their reference from that copy. The RTL can change while synthesis runs,
+# and a reference from the newer text fails the proof with no answer.
+SYNTH_SOURCE = $(SYNTH_DIR)/source
+SYNTH_SOURCE_FILES = $(addprefix $(SYNTH_SOURCE)/,$(RTL_FILES))
+
 define synthesize
 	@echo "synthesis of $(TOP) with $(RTL_PARAMETERS) into $(SYNTH_DIR)"
-	@rm -rf $(SYNTH_DIR)/stages
-	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(RTL_FILES)" \
+	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_SOURCE)
+	@mkdir -p $(SYNTH_SOURCE)
+	@cp --parents $(RTL_FILES) $(SYNTH_SOURCE)
+	@SYNTH_OUT=$(SYNTH_DIR) SYNTH_TOP=$(TOP) SYNTH_FILES="$(SYNTH_SOURCE_FILES)" \
 	SYNTH_PARAMETERS="$(RTL_PARAMETERS)" SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_SLOW_LIBS)" \
 	SYNTH_SLVT=$(USE_SLVT) SYNTH_THREADS=$(THREADS) \
@@ -41,7 +49,7 @@ EQUIV_TOOL_FILES := $(EQUIV_SCRIPT) tools/equiv.yaml tools/drop_port.py tools/to
 # $(call prove,NETLIST,FOLDER,scan|plain,HINTS)
 define prove
 	@echo "equivalence of $(1) with the RTL in $(2)"
-	@TOP=$(TOP) RTL_FILES="$(RTL_FILES)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
+	@TOP=$(TOP) RTL_FILES="$(SYNTH_SOURCE_FILES)" RTL_PARAMETERS="$(RTL_PARAMETERS)" \
 	LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_SLOW_LIBS)" CLOCKS="$(CLOCK_PORTS)" \
 	THREADS=$(THREADS) EQUIV_BUDGET=$(EQUIV_BUDGET) \
 	$(EQUIV_SCRIPT) $(1) $(2) $(3) $(4)
