@@ -353,6 +353,21 @@ module cru_down
     end
   end
 
+  // Forwarded headers
+  // A length above 32 is framed as 32, so the header goes on with length 32
+  // and its error flag set, as the receivers will read it.
+  logic [SOURCES-1:0][63:0] send_source;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      send_source[s] = head_word[s];
+      if (head_sop[s] && (head_word[s][HDR_LENGTH_LSB +: 6] > 6'd32)) begin
+        send_source[s][HDR_LENGTH_LSB +: 6] = 6'd32;
+        send_source[s][HDR_ERROR_BIT] = 1'b1;
+      end
+    end
+  end
+
   // Broadcast register
   logic [63:0] send_word;
   logic send_sop;
@@ -368,7 +383,7 @@ module cru_down
     send_mask = '0;
     for (int s = 0; s < SOURCES; s++) begin
       if (word_grant[s]) begin
-        send_word = head_word[s];
+        send_word = send_source[s];
         send_sop = head_sop[s];
         send_err = head_err[s];
         if (busy[s]) begin
