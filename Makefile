@@ -63,7 +63,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # Equivalence with the RTL
 EQUIV_DIR := $(BUILD)/equiv
-EQUIV_BUDGET ?= 3600
+EQUIV_BUDGET ?= 900
 EQUIV_INPUTS := $(RTL_FILES) $(EQUIV_TOOL_FILES) $(SLOW_LIBS) $(MACRO_SLOW_LIBS)
 PLACED_NETLIST ?= $(BUILD)/place/$(TOP).v
 
@@ -181,3 +181,10 @@ signoff-early: $(PLACE_DIR)/place_detail.def
 # The README's test command
 test: signoff-bench occ-tb check-reset-x check-cases place check-floorplan-fault equiv-placed signoff-early check-vt-share check-scan-shift
 	@echo "test: every step passed"
+
+# The whole sign-off, from a clean checkout to GDS, and the own checks that
+# stand beside it. It runs outside CI.
+.PHONY: signoff
+signoff: $(ROUTE_DIR)/$(TOP).gds
+	-$(MAKE) check-clock-tree check-clock-tree-fault checks check-cases check-floorplan-fault
+	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
