@@ -3,7 +3,10 @@
 TOP := cru
 LEAVES ?= 4
 THREADS ?= 4
-USE_SLVT ?= 0
+# Synthesis maps to RVT and LVT; the layout may also use SLVT, which the
+# clock trees need to keep insertion under 350 ps
+SYNTH_SLVT ?= 0
+USE_SLVT ?= 1
 BUILD := build
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -55,7 +58,7 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call stamp,$(RTL_FILES) $(CONSTRAINT_FILES) $(SYNTH_TOOL_FILES) $(SLOW_LIBS) $(MACRO_SLOW_LIBS), \
-	  $(TOP) $(RTL_PARAMETERS) slvt=$(USE_SLVT) $(SYNTH_VERSION))
+	  $(TOP) $(RTL_PARAMETERS) slvt=$(SYNTH_SLVT) $(SYNTH_VERSION))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -f $@

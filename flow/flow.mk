@@ -71,3 +71,87 @@ check-floorplan-fault: $(PLACE_DIR)/place_detail.odb
 $(PLACE_DIR)/place_detail.png: $(PLACE_DIR)/place_detail.odb flow/picture.tcl
 	PLACE_DIR=$(PLACE_DIR) USE_SLVT=$(USE_SLVT) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(PLACE_DIR)/picture.log >&2; exit 1; }
+
+# Clock trees, routing and the hand-off files
+
+ROUTE_DIR := $(BUILD)/route
+ROUTE_THREADS ?= $(THREADS)
+ROUTE_STAGES := cts repair_post_cts route_global route_detail fill eco
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CELL_LEFS := $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MACRO_LEFS := $(KIT)/lef/fakeregfile_128x64.lef $(KIT)/lef/fakeram7_64x28.lef
+
+.PHONY: cts route eco final gds check-clock-tree check-clock-tree-fault
+
+cts: $(ROUTE_DIR)/repair_post_cts.odb
+route: $(ROUTE_DIR)/fill.odb
+eco: $(ROUTE_DIR)/eco.odb
+final: $(ROUTE_DIR)/$(TOP).odb
+gds: $(ROUTE_DIR)/$(TOP).gds
+
+define run_route_stage
+	SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=$(FLOW_SDC) PLACE_DIR=$(PLACE_DIR) ROUTE_DIR=$(ROUTE_DIR) \
+	FLOW_HOOKS=$(FLOW_HOOKS) USE_SLVT=$(USE_SLVT) ROUTE_THREADS=$(ROUTE_THREADS) \
+	$(PNR) flow/$(1).tcl > $(ROUTE_DIR)/$(1).log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/$(1).log >&2; exit 1; }
+endef
+
+# Each stage reads the database of the one before, the tree that of placement
+$(ROUTE_DIR)/cts.sha256: $(PLACE_DIR)/place_detail.odb FORCE
+	$(call stamp,flow/cts.tcl $(FLOW_COMMON) $(PLACE_DIR)/place_detail.odb,slvt=$(USE_SLVT) $(PNR_VERSION))
+
+define route_stage_rules
+$(ROUTE_DIR)/$(2).sha256: $(ROUTE_DIR)/$(1).odb FORCE
+	$$(call stamp,flow/$(2).tcl $(FLOW_COMMON) $(ROUTE_DIR)/$(1).odb,slvt=$(USE_SLVT) threads=$(ROUTE_THREADS) $(PNR_VERSION))
+endef
+$(eval $(call route_stage_rules,cts,repair_post_cts))
+$(eval $(call route_stage_rules,repair_post_cts,route_global))
+$(eval $(call route_stage_rules,route_global,route_detail))
+$(eval $(call route_stage_rules,route_detail,fill))
+$(eval $(call route_stage_rules,fill,eco))
+$(eval $(call route_stage_rules,eco,final))
+
+$(foreach stage,$(ROUTE_STAGES),$(eval $(ROUTE_DIR)/$(stage).odb: $(ROUTE_DIR)/$(stage).sha256))
+$(ROUTE_DIR)/%.odb:
+	rm -f $@
+	$(call run_route_stage,$*)
+
+# The ECO reads the parasitics that detailed routing extracted
+$(ROUTE_DIR)/eco.odb: $(ROUTE_DIR)/route_detail.odb
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/final.sha256
+	rm -f $@
+	$(call run_route_stage,final)
+
+$(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).spef: $(ROUTE_DIR)/$(TOP).odb
+
+# GDS from the final DEF and the kit's cell layouts. The macros have no
+# layout in the kit and stay empty cells.
+$(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def scripts/merge_gds.py
+	rm -f $@
+	$(GDS_PYTHON) scripts/merge_gds.py --def $< --top $(TOP) --tech $(KIT)/KLayout/asap7.lyt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef $(addprefix --lef ,$(CELL_LEFS) $(MACRO_LEFS)) \
+	  $(addprefix --gds ,$(CELL_GDS)) --allow-empty 'fake.*' --output $@ > $(ROUTE_DIR)/gds.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/gds.log >&2; exit 1; }
+
+# Insertion delay and skew of each tree in every mode and corner
+CLOCK_TREE_CHECK := ROUTE_DIR=$(ROUTE_DIR) USE_SLVT=$(USE_SLVT) CHECK_OPENROAD="$(OPENROAD)"
+
+$(ROUTE_DIR)/check_clock_tree.pass: $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).spef scripts/check_clock_tree.tcl \
+    flow/settings.tcl $(CONSTRAINT_FILES)
+	rm -f $@
+	$(CLOCK_TREE_CHECK) $(OPENROAD) scripts/check_clock_tree.tcl > $(ROUTE_DIR)/check_clock_tree.log 2>&1 \
+	  || { grep -E '^(FAIL|CHECK)' $(ROUTE_DIR)/check_clock_tree.log >&2; exit 1; }
+	grep -E '^CHECK' $(ROUTE_DIR)/check_clock_tree.log > $@
+
+check-clock-tree: $(ROUTE_DIR)/check_clock_tree.pass
+
+# The check must fail once its limits are tighter than the layout
+check-clock-tree-fault: $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).spef
+	if $(CLOCK_TREE_CHECK) CLOCK_INSERTION_LIMIT=100 CLOCK_SKEW_LIMIT=5 \
+	  $(OPENROAD) scripts/check_clock_tree.tcl > $(ROUTE_DIR)/check_clock_tree_fault.log 2>&1; then \
+	  echo "check_clock_tree passed limits of 100 and 5 ps" >&2; exit 1; fi
+	grep -q '^FAIL .*insertion' $(ROUTE_DIR)/check_clock_tree_fault.log
+	grep -q '^FAIL .*skew' $(ROUTE_DIR)/check_clock_tree_fault.log
+	grep -q '^CHECK clock_tree FAIL' $(ROUTE_DIR)/check_clock_tree_fault.log

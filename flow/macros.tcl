@@ -22,7 +22,9 @@ proc snap {value origin step} {
 
 proc place_block {inst x y orientation} {
   set x [snap $x $::core_left $::site_width]
-  set y [snap $y $::core_bottom $::row_height]
+  # Rows of 0.27 um and M4 tracks of 0.144 um meet every 2.16 um from the
+  # die origin; off that grid the macros' M4 pins miss their tracks
+  set y [snap $y 0 2.16]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
   puts [format "Macros: %-40s %-4s at %8.3f %8.3f" [plain_name $inst] $orientation $x $y]

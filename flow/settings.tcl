@@ -197,3 +197,178 @@ proc scan_excluded {name} {
   }
   return 0
 }
+
+# Timing from the clock tree on
+# Every stage from the tree on times the three modes at the slow and the
+# fast corner. The macros have a typical view alone, which both corners share
+# under its own derate.
+set route_dir [setting ROUTE_DIR build/route]
+set fast_libs [string map {_SS_ _FF_} $slow_libs]
+set mode_sdcs [dict create \
+  func $func_sdc \
+  shift [setting SHIFT_SDC constraints/shift.sdc] \
+  capture [setting CAPTURE_SDC constraints/capture.sdc]]
+
+proc open_timed_stage {dir stage {spef ""}} {
+  foreach lib [concat $::slow_libs $::fast_libs $::macro_libs] {
+    read_liberty $lib
+  }
+  read_db $dir/$stage.odb
+  dict for {mode sdc} $::mode_sdcs {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty [concat $::slow_libs $::macro_libs]
+    define_scene ${mode}_fast -mode $mode -liberty [concat $::fast_libs $::macro_libs]
+  }
+
+  # Extracted parasitics go in ahead of the constraints, as in sign-off,
+  # so that the port budgets count from the mean of the routed clocks
+  if {$spef ne ""} {
+    read_spef $spef
+  }
+  dict for {mode sdc} $::mode_sdcs {
+    with_output_to_variable sdc_log {read_sdc -mode $mode $sdc}
+    puts -nonewline $sdc_log
+    set misses [regexp -all -line {not found|does nothing|matches nothing} $sdc_log]
+    if {$misses > 0} {
+      error "Constraints: $misses lines of $sdc match nothing"
+    }
+  }
+
+  # The timer passes no rising edge through a clock gate whose enable is held
+  # at 1, which would leave the tree and stream domains unclocked in shift.
+  # scan_en is freed there, so that shift paths get hold repair.
+  set_mode shift
+  unset_case_analysis [get_ports scan_en]
+  set_mode func
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_thread_count $::thread_count
+}
+
+# The timer takes extracted parasitics only from a SPEF file
+proc extract_routed {stage} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::route_dir/$stage.spef
+  read_spef $::route_dir/$stage.spef
+}
+
+proc save_route_stage {stage} {
+  write_db $::route_dir/$stage.odb
+}
+
+# Worst and total negative slack, setup and hold, of each clock in each mode
+# at both corners, and the worst of every path group
+proc report_scene_slack {stage} {
+  set lines [list [format "%-8s %-5s %-10s %10s %12s %7s %10s %12s %7s" \
+    mode corner group setup_ps setup_tns_ps failing hold_ps hold_tns_ps failing]]
+  foreach mode [dict keys $::mode_sdcs] {
+    set_mode $mode
+    set groups {}
+    foreach clock [all_clocks] {
+      lappend groups [get_name $clock]
+    }
+    lappend groups {path delay} asynchronous {gated clock}
+    foreach corner {slow fast} {
+      foreach group $groups {
+        set row [list $mode $corner [string map {" " _} $group]]
+        set seen 0
+        foreach side {max min} {
+          set paths [find_timing_paths -path_delay $side -path_group [list $group] -scenes ${mode}_$corner \
+            -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
+          set worst [find_timing_paths -path_delay $side -path_group [list $group] -scenes ${mode}_$corner \
+            -group_path_count 1 -sort_by_slack]
+          if {[llength $worst] == 0} {
+            lappend row - - -
+            continue
+          }
+          set seen 1
+          set total 0.0
+          foreach path $paths {
+            set total [expr {$total + [get_property $path slack]}]
+          }
+          lappend row [format %.1f [get_property [lindex $worst 0] slack]] [format %.1f $total] [llength $paths]
+        }
+        if {$seen} {
+          lappend lines [format "%-8s %-5s %-10s %10s %12s %7s %10s %12s %7s" {*}$row]
+        }
+      }
+    }
+  }
+  set_mode func
+  set report [open $::route_dir/$stage.slack.rpt w]
+  puts $report [join $lines \n]
+  close $report
+  puts [join $lines \n]
+  set scenes {}
+  foreach mode [dict keys $::mode_sdcs] {
+    lappend scenes ${mode}_slow ${mode}_fast
+  }
+  report_checks -scenes $scenes -path_delay max -group_path_count 5 -format end > $::route_dir/$stage.setup.rpt
+  report_checks -scenes $scenes -path_delay min -group_path_count 5 -format end > $::route_dir/$stage.hold.rpt
+  report_checks -scenes $scenes -path_delay max -fields {slew capacitance fanout} >> $::route_dir/$stage.setup.rpt
+  report_checks -scenes $scenes -path_delay min -fields {slew capacitance fanout} >> $::route_dir/$stage.hold.rpt
+}
+
+# Worst setup slack over the modes at the slow corner
+proc worst_setup_slack {} {
+  set worst 1e9
+  foreach mode [dict keys $::mode_sdcs] {
+    set paths [find_timing_paths -path_delay max -scenes ${mode}_slow -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] > 0} {
+      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
+    }
+  }
+  return $worst
+}
+
+# Macro pin sides for routing
+# Where a macro's net runs back over the macro, the router drops its via
+# onto the pin from M5, and the via's M4 pad inside the macro breaks spacing
+# to the macro's own supply bars 24 nm behind the pins (507 markers at the
+# two stream buffers). V4 is closed over every macro while routing, so that
+# its pins are left on M4 and lifted outside. It is opened again before the
+# database is written, because the grid's own vias onto the macro's supply
+# bars lie under it.
+proc close_macro_pin_sides {} {
+  set block [ord::get_db_block]
+  set v4 [[[ord::get_db] getTech] findLayer V4]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $v4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
+proc open_macro_pin_sides {} {
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "V4"} {
+      continue
+    }
+    foreach macro $macros {
+      if {[$box xMin] >= [$macro xMin] && [$box xMax] <= [$macro xMax]
+          && [$box yMin] >= [$macro yMin] && [$box yMax] <= [$macro yMax]} {
+        odb::dbObstruction_destroy $obstruction
+        break
+      }
+    }
+  }
+}
+
+# Fillers of every flavour in use, because a gap takes the implant of the
+# cells beside it, and no decap, which can break spacing to routed wires
+set filler_cells {}
+foreach vt $vt_flavours {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,0 +1,242 @@
+# Insertion delay and skew of each domain's tree, in every mode and corner
+source flow/settings.tcl
+
+set layout_def [setting CHECK_DEF $route_dir/cru.def]
+set layout_spef [setting CHECK_SPEF $route_dir/cru.spef]
+set insertion_limit [setting CLOCK_INSERTION_LIMIT 350]
+set skew_limit [setting CLOCK_SKEW_LIMIT 80]
+set session_mode [setting CLOCK_TREE_MODE ""]
+set failures {}
+
+proc fail {reason} {
+  lappend ::failures $reason
+  puts "FAIL $reason"
+}
+
+# One session a mode
+# Timing three modes in one session takes three times the memory, so each
+# mode is measured by a session of its own, which prints its figures, and
+# this one judges them.
+if {$session_mode eq ""} {
+  set figures {}
+  foreach mode [dict keys $mode_sdcs] {
+    set command [list {*}[setting CHECK_OPENROAD "openroad -no_init -threads 4 -exit"] [info script]]
+    if {[catch {exec env CLOCK_TREE_MODE=$mode {*}$command 2>@1} output]} {
+      fail "$mode: the timing session stopped: [lindex [split [string trim $output] \n] end]"
+      continue
+    }
+    set lines [regexp -all -inline -line {^(?:FIGURE|UNCLOCKED|SINKS|PARASITICS) .*$} $output]
+    if {[llength [lsearch -all $lines FIGURE*]] == 0} {
+      fail "$mode: the timing session gave no figures"
+    }
+    lappend figures {*}$lines
+  }
+
+  puts "Limits: insertion $insertion_limit ps, skew $skew_limit ps. A sink's latency runs from the clock port"
+  puts "through the controller, midway between its early and late arrival."
+  foreach line [lsort -unique [lsearch -all -inline $figures SINKS*]] {
+    puts [string range $line 6 end]
+  }
+  puts "Parasitics [string range [lindex [lsearch -all -inline $figures PARASITICS*] 0] 11 end]"
+  puts [format "%-8s %-5s %-6s %-9s %6s %12s %12s %10s" mode corner domain clock sinks earliest_ps insertion_ps skew_ps]
+  set worst_insertion 0.0
+  set worst_skew 0.0
+  foreach line $figures {
+    if {[regexp {^UNCLOCKED (\S+) (\S+) (\S+) (\d+)} $line -> mode corner domain count]} {
+      fail "$domain: $count sinks have no clock in $mode at the $corner corner"
+      continue
+    }
+    if {![regexp {^FIGURE (\S+) (\S+) (\S+) (\S+) (\d+) (\S+) (\S+)} $line -> mode corner domain clock count low high]} {
+      continue
+    }
+    set skew [expr {$high - $low}]
+    set worst_insertion [expr {max($worst_insertion, $high)}]
+    set worst_skew [expr {max($worst_skew, $skew)}]
+    puts [format "%-8s %-5s %-6s %-9s %6d %12.1f %12.1f %10.1f" $mode $corner $domain $clock $count $low $high $skew]
+    if {$high > $insertion_limit} {
+      fail [format "%s %s %s %s: insertion %.1f ps over %s ps" $mode $corner $domain $clock $high $insertion_limit]
+    }
+    if {$skew > $skew_limit} {
+      fail [format "%s %s %s %s: skew %.1f ps over %s ps" $mode $corner $domain $clock $skew $skew_limit]
+    }
+  }
+  set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
+  puts [format "CHECK clock_tree %s worst insertion %.1f ps (limit %s), worst skew %.1f ps (limit %s), %d faults" \
+    $verdict $worst_insertion $insertion_limit $worst_skew $skew_limit [llength $failures]]
+  exit [expr {[llength $failures] > 0}]
+}
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $slow_libs $fast_libs $macro_libs] {
+  read_liberty $lib
+}
+read_def $layout_def
+set block [ord::get_db_block]
+
+# Roots
+# Each domain's root is the controller's mux, the only gate that its
+# functional clock port drives, through the port buffer where there is one.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
+}
+
+proc root_of {port} {
+  set net [[$::block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] == 1 && [is_repeater [lindex $loads 0]]} {
+    set net [output_net [lindex $loads 0]]
+  }
+  set gates {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && ![$master isBlock] && ![$master isSequential]
+        && ![string match ICG* [$master getName]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  if {[llength $gates] != 1} {
+    error "$port drives [llength $gates] gates ahead of its tree, expected the controller's mux alone"
+  }
+  return [output_net [lindex $gates 0]]
+}
+
+# Sinks of a root: the clock pins of flip-flops and macros that its repeaters
+# reach, with the inversion on the way
+proc tree_sinks {root} {
+  set sinks {}
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net parity
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[is_repeater $inst]} {
+        lappend pending [list [output_net $inst] [expr {$parity ^ [regexp {INV} [$master getName]]}]]
+      } elseif {[$master isBlock] || [$master isSequential]} {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+          lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $parity]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set domains {tree clk_tree noc clk_noc reg clk_reg}
+set sinks_of [dict create]
+foreach {domain port} $domains {
+  set root [root_of $port]
+  set sinks [tree_sinks $root]
+  set inverted [llength [lsearch -all -index 1 $sinks 1]]
+  puts [format "SINKS Domain %-4s root %s, %d sinks, %d of them inverted" $domain [$root getName] [llength $sinks] $inverted]
+  if {[llength $sinks] == 0 || $inverted > 0} {
+    error "$domain: [llength $sinks] sinks below [$root getName], $inverted of them behind an odd number of inverters"
+  }
+  dict set sinks_of $domain $sinks
+}
+
+# The mode at both corners, with the clocks propagated
+set mode $session_mode
+set_mode $mode
+define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
+define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
+read_sdc -mode $mode [dict get $mode_sdcs $mode]
+set_propagated_clock [all_clocks]
+# The timer passes no rising edge through a clock gate whose enable is held
+# at 1, so scan_en is freed in shift to let scan_clk through the shift gates.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+source $platform_dir/setRC.tcl
+# Extracted parasitics, or with CHECK_SPEF=none the placement estimate that
+# the tree was built on
+if {$layout_spef eq "none"} {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from the placement"
+} elseif {[file exists $layout_spef]} {
+  read_spef $layout_spef
+  set parasitics "extracted ($layout_spef)"
+} else {
+  error "no parasitics: $layout_spef is missing"
+}
+report_worst_slack -max > /dev/null
+
+# Latency of each sink, midway between its early and late arrival of the
+# rising clock edge, by scene and clock
+proc sink_latencies {pin_name} {
+  set found {}
+  set pin [sta::find_pin $pin_name]
+  set vertex [lindex [$pin vertices] 0]
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \^\S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene clock]} {
+        dict lappend found [list $scene $clock] [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  set latencies {}
+  dict for {key values} $found {
+    dict set latencies $key [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+  }
+  return $latencies
+}
+
+puts "PARASITICS $parasitics"
+foreach {domain port} $domains {
+  set figures [dict create]
+  set unclocked [dict create]
+  foreach sink [dict get $sinks_of $domain] {
+    set latencies [sink_latencies [lindex $sink 0]]
+    foreach corner {slow fast} {
+      set reached 0
+      dict for {key latency} $latencies {
+        lassign $key scene clock
+        if {$scene ne "${mode}_$corner"} {
+          continue
+        }
+        set reached 1
+        if {![dict exists $figures $corner $clock]} {
+          dict set figures $corner $clock [list 0 $latency $latency]
+        }
+        lassign [dict get $figures $corner $clock] count low high
+        dict set figures $corner $clock [list [incr count] [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
+      }
+      if {!$reached} {
+        dict incr unclocked $corner
+      }
+    }
+  }
+  dict for {corner clocks} $figures {
+    dict for {clock figure} $clocks {
+      puts [format "FIGURE %s %s %s %s %d %.2f %.2f" $mode $corner $domain $clock {*}$figure]
+    }
+  }
+  dict for {corner count} $unclocked {
+    puts "UNCLOCKED $mode $corner $domain $count"
+  }
+}
