@@ -280,6 +280,24 @@ def fp_pairs(rng, count):
         special = rng.choice(INF_NAN)
         pair = (finite, special) if rng.random() < 0.5 else (special, finite)
         yield 'inf_nan', pair[0], pair[1]
+    for _ in range(count):
+        # The smaller operand's lowest one lands just below, at or just above the
+        # alignment distance, where the sticky bit starts to count. Half of them are
+        # differences that lose a leading bit, so the round bit becomes the guard.
+        shift = rng.choice([2, 2, 3, rng.randint(2, 56)])
+        trailing = min(52, max(0, shift - 2 + rng.choice([-1, 0, 1])))
+        fraction = ((rng.getrandbits(52) << trailing) | (1 << trailing)) & ((1 << 52) - 1)
+        sign = rng.getrandbits(1)
+        if rng.random() < 0.5:
+            a = pack_fp(sign, rng.randint(70, 0x7F0), rng.getrandbits(50))
+            fraction |= 3 << 50
+            sign ^= 1
+        else:
+            a = random_normal(rng, 70, 0x7F0)
+            sign = rng.getrandbits(1)
+        b = pack_fp(sign, ((a >> 52) & 0x7FF) - shift, fraction)
+        pair = (a, b) if rng.random() < 0.5 else (b, a)
+        yield 'sticky', pair[0], pair[1]
     for _ in range(count // 4):
         zero = rng.choice([0, SIGN])
         other = rng.choice([0, SIGN, random_normal(rng), random_subnormal(rng)])
@@ -303,7 +321,7 @@ def int_pairs(rng, count):
 # Files
 
 TAGS = ['special', 'wide', 'close', 'cancel', 'round', 'subnormal', 'overflow', 'inf_nan', 'zero',
-        'int_edge', 'int_random', 'int_near', 'bitwise', 'tree']
+        'int_edge', 'int_random', 'int_near', 'bitwise', 'tree', 'sticky']
 
 
 def node_vectors(rng, count):
