@@ -127,20 +127,31 @@ module cru_down
   // unrouted: headers in the source queue with no route and no lookup yet
   // held: routes held and lookups in flight, for headers not yet taken
   // routes: looked-up routes of those headers, oldest first, at most two
+  // entry_open and held_none repeat two tests of those counts as registers,
+  // because the lookup request feeds the route table address.
   logic [SOURCES-1:0][5:0] unrouted;
   logic [SOURCES-1:0][1:0] held;
+  logic [SOURCES-1:0] entry_open;
+  logic [SOURCES-1:0] held_none;
   logic [SOURCES-1:0][1:0] routes;
   logic [SOURCES-1:0][1:0][TARGETS-1:0] route_mask;
   logic [SOURCES-1:0][1:0] route_send;
   logic [SOURCES-1:0] busy;
   logic [SOURCES-1:0] sending;
   logic [SOURCES-1:0][5:0] left;
-  logic [SOURCES-1:0][TARGETS-1:0] busy_mask;
+  logic [SOURCES-1:0][TARGETS-1:0] owns;
 
   // Route lookup
+  // The order between every two sources for the next lookup is a register,
+  // because the request feeds the route table address within the cycle.
+  // look_first holds one flag for each pair, set when the lower source goes
+  // first.
+  localparam int PAIRS = SOURCES * (SOURCES - 1) / 2;
+
   logic look_valid;
   logic [2:0] look_source;
-  logic [SOURCES-1:0] look_above;
+  logic [PAIRS-1:0] look_first;
+  logic [SOURCES-1:0][SOURCES-1:0] look_ahead;
   logic [SOURCES-1:0] look_request;
   logic [SOURCES-1:0][5:0] look_class;
   logic [SOURCES-1:0] look_grant;
@@ -148,18 +159,64 @@ module cru_down
 
   // Round-robin pick: the lowest request above the last grant, else the
   // lowest request. The priority mask holds the sources above the last grant.
-  function automatic logic [SOURCES-1:0] round_robin(input logic [SOURCES-1:0] request,
-                                                     input logic [SOURCES-1:0] above);
-    logic [SOURCES-1:0] masked;
-    masked = request & above;
-    if (masked != '0) begin
-      return masked & (~masked + 1'b1);
+  // The order between every two sources follows from the mask alone, so the
+  // requests, which come late, pass only an AND-OR.
+  function automatic logic [SOURCES-1:0][SOURCES-1:0] ahead_of(input logic [SOURCES-1:0] above);
+    logic [SOURCES-1:0][SOURCES-1:0] ahead;
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        ahead[s][j] = (above[j] && !above[s]) || (above[j] == above[s] && j < s);
+      end
     end
-    return request & (~request + 1'b1);
+    return ahead;
+  endfunction
+
+  function automatic int pair_index(input int low, input int high);
+    return high * (high - 1) / 2 + low;
+  endfunction
+
+  function automatic logic [PAIRS-1:0] first_of(input logic [SOURCES-1:0][SOURCES-1:0] ahead);
+    logic [PAIRS-1:0] first;
+    for (int high = 1; high < SOURCES; high++) begin
+      for (int low = 0; low < high; low++) begin
+        first[pair_index(low, high)] = ahead[high][low];
+      end
+    end
+    return first;
+  endfunction
+
+  function automatic logic [SOURCES-1:0][SOURCES-1:0] ahead_from(input logic [PAIRS-1:0] first);
+    logic [SOURCES-1:0][SOURCES-1:0] ahead;
+    for (int s = 0; s < SOURCES; s++) begin
+      for (int j = 0; j < SOURCES; j++) begin
+        if (j < s) begin
+          ahead[s][j] = first[pair_index(j, s)];
+        end else if (j > s) begin
+          ahead[s][j] = !first[pair_index(s, j)];
+        end else begin
+          ahead[s][j] = 1'b0;
+        end
+      end
+    end
+    return ahead;
+  endfunction
+
+  function automatic logic [SOURCES-1:0] round_robin(input logic [SOURCES-1:0] request,
+                                                     input logic [SOURCES-1:0][SOURCES-1:0] ahead);
+    logic [SOURCES-1:0] grant;
+    for (int s = 0; s < SOURCES; s++) begin
+      grant[s] = request[s] && ((request & ahead[s]) == '0);
+    end
+    return grant;
   endfunction
 
   function automatic logic [SOURCES-1:0] above_grant(input logic [SOURCES-1:0] grant);
-    return ~((grant << 1) - 1'b1);
+    logic [SOURCES-1:0] above;
+    above[0] = 1'b0;
+    for (int s = 1; s < SOURCES; s++) begin
+      above[s] = above[s-1] || grant[s-1];
+    end
+    return above;
   endfunction
 
   function automatic logic [2:0] source_index(input logic [SOURCES-1:0] one_hot);
@@ -177,20 +234,19 @@ module cru_down
   // of its source already has a route. Otherwise it waits for the head.
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      look_at_entry[s] = enter[s] && (unrouted[s] == 6'd0) && (held[s] != 2'd2);
-      look_request[s] = look_at_entry[s] || (head_valid[s] && head_sop[s] && !busy[s] && held[s] == 2'd0);
+      look_at_entry[s] = enter[s] && entry_open[s];
+      look_request[s] = look_at_entry[s] || (head_valid[s] && head_sop[s] && !busy[s] && held_none[s]);
       look_class[s] = look_at_entry[s] ? enter_class[s] : head_word[s][HDR_CLASS_LSB +: 6];
     end
-    look_grant = round_robin(look_request, look_above);
+    look_ahead = ahead_from(look_first);
+    look_grant = round_robin(look_request, look_ahead);
   end
 
   always_comb begin
     lookup = |look_request;
     lookup_class = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (look_grant[s]) begin
-        lookup_class = look_class[s];
-      end
+      lookup_class = lookup_class | (look_class[s] & {6{look_grant[s]}});
     end
   end
 
@@ -198,12 +254,12 @@ module cru_down
     if (rst) begin
       look_valid <= 1'b0;
       look_source <= 3'd0;
-      look_above <= '1;
+      look_first <= first_of(ahead_of('1));
     end else begin
       look_valid <= lookup;
       if (lookup) begin
         look_source <= source_index(look_grant);
-        look_above <= above_grant(look_grant);
+        look_first <= first_of(ahead_of(above_grant(look_grant)));
       end
     end
   end
@@ -238,19 +294,19 @@ module cru_down
   // space, less the word then in the broadcast register and the word
   // entering it. This keeps the long wires from the transmit ports out of
   // the admission path. A credit that arrives in the current cycle is seen
-  // one cycle later.
+  // one cycle later. The room is kept as a row of flags, room_above[d][k]
+  // set when more than k words fit, so that admission selects one flag by
+  // the header length instead of comparing two numbers.
   logic [TARGETS-1:0] owned;
   logic [TARGETS-1:0] bc_target;
   logic [TARGETS-1:0] target_up;
   logic [TARGETS-1:0][8:0] target_count;
-  logic [TARGETS-1:0][7:0] room;
+  logic [TARGETS-1:0][MAX_DATA_WORDS:0] room_above;
 
   always_comb begin
     owned = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (busy[s] && sending[s]) begin
-        owned = owned | busy_mask[s];
-      end
+      owned = owned | owns[s];
     end
     for (int d = 0; d < LINKS; d++) begin
       target_up[d] = link_up[d];
@@ -269,24 +325,72 @@ module cru_down
   logic [SOURCES-1:0] word_grant;
   logic [SOURCES-1:0] word_above;
 
+  // Whether the head packet fits. The room is worked out for every length
+  // from registers alone, so that the header word only selects one flag late
+  // in the cycle. The link state and channel ownership do not depend on the
+  // length and are checked apart. Lengths over 32 count as 32, so bit 5 alone
+  // selects the last flag.
+  localparam int MASK_HALF = MAX_DATA_WORDS / 2 + 1;
+
+  logic [SOURCES-1:0] targets_free;
+  logic [SOURCES-1:0][1:0][TARGETS-1:0] room_mask;
+  logic [SOURCES-1:0][MAX_DATA_WORDS:0] room_by_length;
+  logic [SOURCES-1:0][MAX_DATA_WORDS:0] length_hot;
+  logic [SOURCES-1:0] room_fits;
+
   always_comb begin
     for (int s = 0; s < SOURCES; s++) begin
-      logic fits;
-      fits = 1'b1;
+      targets_free[s] = 1'b1;
       for (int d = 0; d < TARGETS; d++) begin
-        if (route_mask[s][0][d] && (!target_up[d] || owned[d] || room[d] <= 8'(head_length[s]))) begin
-          fits = 1'b0;
+        if (route_mask[s][0][d] && (!target_up[d] || owned[d])) begin
+          targets_free[s] = 1'b0;
         end
       end
-      admit_ready[s] = head_valid[s] && head_sop[s] && !busy[s] && routes[s] != 2'd0
-                       && route_send[s][0] && fits;
+      for (int k = 0; k <= MAX_DATA_WORDS; k++) begin
+        room_by_length[s][k] = 1'b1;
+        for (int d = 0; d < TARGETS; d++) begin
+          if (room_mask[s][k / MASK_HALF][d] && !room_above[d][k]) begin
+            room_by_length[s][k] = 1'b0;
+          end
+        end
+      end
+      length_hot[s] = '0;
+      if (head_word[s][HDR_LENGTH_LSB + 5]) begin
+        length_hot[s][MAX_DATA_WORDS] = 1'b1;
+      end else begin
+        length_hot[s][{1'b0, head_word[s][HDR_LENGTH_LSB +: 5]}] = 1'b1;
+      end
+      room_fits[s] = (length_hot[s] & room_by_length[s]) != '0;
+    end
+  end
+
+  // The round-robin pick is split so that the room check, the last input to
+  // settle, passes only an AND-OR. The rest of each request and the order of
+  // the sources are known early.
+  logic [SOURCES-1:0] admit_base;
+  logic [SOURCES-1:0][SOURCES-1:0] word_ahead;
+  logic [SOURCES-1:0] blocked_early;
+  logic [SOURCES-1:0][SOURCES-1:0] blocking_admit;
+
+  always_comb begin
+    word_ahead = ahead_of(word_above);
+    for (int s = 0; s < SOURCES; s++) begin
+      admit_base[s] = head_valid[s] && head_sop[s] && !busy[s] && routes[s] != 2'd0
+                      && route_send[s][0] && targets_free[s];
       data_ready[s] = busy[s] && sending[s] && head_valid[s];
       discard_header[s] = head_valid[s] && head_sop[s] && !busy[s] && routes[s] != 2'd0
                           && !route_send[s][0];
       discard_word[s] = busy[s] && !sending[s] && head_valid[s];
-      word_request[s] = admit_ready[s] || data_ready[s];
     end
-    word_grant = round_robin(word_request, word_above);
+    for (int s = 0; s < SOURCES; s++) begin
+      blocked_early[s] = (word_ahead[s] & data_ready) != '0;
+      blocking_admit[s] = word_ahead[s] & admit_base;
+    end
+    for (int s = 0; s < SOURCES; s++) begin
+      admit_ready[s] = admit_base[s] && room_fits[s];
+      word_request[s] = admit_ready[s] || data_ready[s];
+      word_grant[s] = word_request[s] && !blocked_early[s] && ((blocking_admit[s] & room_fits) == '0);
+    end
     pop = word_grant | discard_header | discard_word;
   end
 
@@ -301,31 +405,80 @@ module cru_down
     end
   end
 
+  // Lookup counts after this cycle, prepared both ways before header_taken
+  logic [SOURCES-1:0][5:0] unrouted_next;
+  logic [SOURCES-1:0][1:0] held_if_taken;
+  logic [SOURCES-1:0][1:0] held_if_kept;
+  logic [SOURCES-1:0][1:0] held_next;
+  logic [SOURCES-1:0] open_if_taken;
+  logic [SOURCES-1:0] open_if_kept;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      unrouted_next[s] = unrouted[s] + 6'(enter[s] && !(look_grant[s] && look_at_entry[s]))
+                         - 6'(look_grant[s] && !look_at_entry[s]);
+      held_if_kept[s] = held[s] + 2'(look_grant[s]);
+      held_if_taken[s] = held_if_kept[s] - 2'd1;
+      held_next[s] = header_taken[s] ? held_if_taken[s] : held_if_kept[s];
+      open_if_taken[s] = (unrouted_next[s] == 6'd0) && (held_if_taken[s] != 2'd2);
+      open_if_kept[s] = (unrouted_next[s] == 6'd0) && (held_if_kept[s] != 2'd2);
+    end
+  end
+
+  // Packet state after this cycle
+  // owns holds the destinations of a packet being sent, and nothing for a
+  // packet being discarded or outside a packet. The channel flag and count
+  // only matter while a packet is busy, so outside one they follow the head
+  // header without waiting for the late header_taken.
+  logic [SOURCES-1:0] busy_next;
+  logic [SOURCES-1:0] sending_next;
+  logic [SOURCES-1:0][5:0] left_next;
+  logic [SOURCES-1:0][TARGETS-1:0] owns_next;
+
+  always_comb begin
+    for (int s = 0; s < SOURCES; s++) begin
+      if (!busy[s]) begin
+        busy_next[s] = header_taken[s] && (head_length[s] != 6'd0);
+        sending_next[s] = route_send[s][0];
+        left_next[s] = head_length[s];
+        if (header_taken[s] && route_send[s][0] && head_length[s] != 6'd0) begin
+          owns_next[s] = route_mask[s][0];
+        end else begin
+          owns_next[s] = '0;
+        end
+      end else begin
+        busy_next[s] = !pop[s] || (left[s] != 6'd1);
+        sending_next[s] = sending[s];
+        left_next[s] = pop[s] ? left[s] - 6'd1 : left[s];
+        owns_next[s] = (pop[s] && left[s] == 6'd1) ? '0 : owns[s];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       unrouted <= '0;
       held <= '0;
+      entry_open <= '1;
+      held_none <= '1;
       routes <= '0;
       busy <= '0;
       sending <= '0;
       left <= '0;
+      owns <= '0;
       word_above <= '1;
     end else begin
+      unrouted <= unrouted_next;
+      held <= held_next;
       for (int s = 0; s < SOURCES; s++) begin
-        unrouted[s] <= unrouted[s] + 6'(enter[s] && !(look_grant[s] && look_at_entry[s]))
-                       - 6'(look_grant[s] && !look_at_entry[s]);
-        held[s] <= header_taken[s] ? held[s] + 2'(look_grant[s]) - 2'd1 : held[s] + 2'(look_grant[s]);
+        entry_open[s] <= header_taken[s] ? open_if_taken[s] : open_if_kept[s];
+        held_none[s] <= header_taken[s] ? (held_if_taken[s] == 2'd0) : (held_if_kept[s] == 2'd0);
         routes[s] <= header_taken[s] ? routes[s] + 2'(route_arrives[s]) - 2'd1 : routes[s] + 2'(route_arrives[s]);
-
-        if (header_taken[s]) begin
-          busy[s] <= (head_length[s] != 6'd0);
-          sending[s] <= route_send[s][0];
-          left[s] <= head_length[s];
-        end else if (pop[s] && busy[s]) begin
-          busy[s] <= (left[s] != 6'd1);
-          left[s] <= left[s] - 6'd1;
-        end
       end
+      busy <= busy_next;
+      sending <= sending_next;
+      left <= left_next;
+      owns <= owns_next;
       if (|word_request) begin
         word_above <= above_grant(word_grant);
       end
@@ -333,22 +486,44 @@ module cru_down
   end
 
   // Route lists: the newest route goes behind any route still held, and the
-  // list moves up when its head header is taken
+  // list moves up when its head header is taken. Both outcomes are prepared
+  // and the late header_taken picks one. A route arrives only while fewer
+  // than two are held, so the second entry is written on every arrival
+  // behind a held route and never waits for header_taken. room_mask repeats
+  // the mask of the head route for the room check alone, in two copies,
+  // because that check loads each bit 33 times.
+  logic route_send_new;
+
+  assign route_send_new = route_taken && (route.down != '0);
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < SOURCES; s++) begin
-      if (header_taken[s]) begin
-        route_mask[s][0] <= route_mask[s][1];
-        route_send[s][0] <= route_send[s][1];
-        busy_mask[s] <= route_mask[s][0];
+      logic [TARGETS-1:0] mask_kept;
+      logic [TARGETS-1:0] mask_moved;
+      logic send_kept;
+      logic send_moved;
+
+      if (route_arrives[s] && routes[s] == 2'd0) begin
+        mask_kept = route.down;
+        send_kept = route_send_new;
+      end else begin
+        mask_kept = route_mask[s][0];
+        send_kept = route_send[s][0];
       end
-      if (route_arrives[s]) begin
-        if (routes[s] == 2'd0 || (routes[s] == 2'd1 && header_taken[s])) begin
-          route_mask[s][0] <= route.down;
-          route_send[s][0] <= route_taken && (route.down != '0);
-        end else begin
-          route_mask[s][1] <= route.down;
-          route_send[s][1] <= route_taken && (route.down != '0);
-        end
+      if (route_arrives[s] && routes[s] == 2'd1) begin
+        mask_moved = route.down;
+        send_moved = route_send_new;
+      end else begin
+        mask_moved = route_mask[s][1];
+        send_moved = route_send[s][1];
+      end
+
+      route_mask[s][0] <= header_taken[s] ? mask_moved : mask_kept;
+      route_send[s][0] <= header_taken[s] ? send_moved : send_kept;
+      room_mask[s] <= header_taken[s] ? {2{mask_moved}} : {2{mask_kept}};
+      if (route_arrives[s] && routes[s] != 2'd0) begin
+        route_mask[s][1] <= route.down;
+        route_send[s][1] <= route_send_new;
       end
     end
   end
@@ -369,11 +544,17 @@ module cru_down
   end
 
   // Broadcast register
+  // The grant is one-hot, so the choice is an AND-OR. The word registers load
+  // whenever any source could be chosen, which is known early, because their
+  // value only matters with bc_target set.
   logic [63:0] send_word;
   logic send_sop;
   logic send_err;
   logic send_last_word;
   logic [TARGETS-1:0] send_mask;
+  logic [SOURCES-1:0][TARGETS-1:0] source_mask;
+  logic [SOURCES-1:0] source_last;
+  logic send_load;
 
   always_comb begin
     send_word = '0;
@@ -382,19 +563,20 @@ module cru_down
     send_last_word = 1'b0;
     send_mask = '0;
     for (int s = 0; s < SOURCES; s++) begin
-      if (word_grant[s]) begin
-        send_word = send_source[s];
-        send_sop = head_sop[s];
-        send_err = head_err[s];
-        if (busy[s]) begin
-          send_mask = busy_mask[s];
-          send_last_word = (left[s] == 6'd1);
-        end else begin
-          send_mask = route_mask[s][0];
-          send_last_word = (head_length[s] == 6'd0);
-        end
+      if (busy[s]) begin
+        source_mask[s] = owns[s];
+        source_last[s] = (left[s] == 6'd1);
+      end else begin
+        source_mask[s] = route_mask[s][0];
+        source_last[s] = (head_length[s] == 6'd0);
       end
+      send_word = send_word | (send_source[s] & {64{word_grant[s]}});
+      send_sop = send_sop | (head_sop[s] && word_grant[s]);
+      send_err = send_err | (head_err[s] && word_grant[s]);
+      send_last_word = send_last_word | (source_last[s] && word_grant[s]);
+      send_mask = send_mask | (source_mask[s] & {TARGETS{word_grant[s]}});
     end
+    send_load = (admit_base | data_ready) != '0;
   end
 
   always_ff @(posedge clk) begin
@@ -406,22 +588,49 @@ module cru_down
   end
 
   // Room of each destination
-  always_ff @(posedge clk) begin
+  // count_above[d][j] is set when the credits or space exceed j. The word in
+  // the broadcast register and the word entering it each move the row by one
+  // place, and the entering word, which is known last, only picks between
+  // two rows prepared for it. Each half of the row takes that word from its
+  // own copy of the send mask, built from its own copy of the head masks, to
+  // halve the load on the late grant.
+  logic [TARGETS-1:0][MAX_DATA_WORDS+2:0] count_above;
+  logic [TARGETS-1:0][MAX_DATA_WORDS+1:0] base_above;
+  logic [1:0][TARGETS-1:0] send_half;
+
+  always_comb begin
     for (int d = 0; d < TARGETS; d++) begin
-      logic [8:0] base;
-      base = target_count[d] - 9'(bc_target[d]);
-      if (rst || base[8]) begin
-        room[d] <= 8'd0;
-      end else if (send_mask[d]) begin
-        room[d] <= (base == 9'd0) ? 8'd0 : 8'(base - 9'd1);
-      end else begin
-        room[d] <= 8'(base);
+      for (int j = 0; j <= MAX_DATA_WORDS + 2; j++) begin
+        count_above[d][j] = target_count[d] > 9'(j);
+      end
+      base_above[d] = bc_target[d] ? count_above[d][MAX_DATA_WORDS+2:1] : count_above[d][MAX_DATA_WORDS+1:0];
+    end
+    for (int half = 0; half < 2; half++) begin
+      send_half[half] = '0;
+      for (int s = 0; s < SOURCES; s++) begin
+        if (word_grant[s]) begin
+          send_half[half] = send_half[half] | (busy[s] ? owns[s] : room_mask[s][half]);
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|word_request) begin
+    for (int d = 0; d < TARGETS; d++) begin
+      for (int k = 0; k <= MAX_DATA_WORDS; k++) begin
+        if (rst) begin
+          room_above[d][k] <= 1'b0;
+        end else if (send_half[k / MASK_HALF][d]) begin
+          room_above[d][k] <= base_above[d][k + 1];
+        end else begin
+          room_above[d][k] <= base_above[d][k];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send_load) begin
       bc_word <= send_word;
       bc_sop <= send_sop;
       bc_err <= send_err;

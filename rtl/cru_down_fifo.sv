@@ -28,9 +28,20 @@ module cru_down_fifo
   localparam int STORE = DEPTH - 1;
 
   // Pointers are one-hot rings, so the read is an AND-OR and the write needs
-  // no decoder
+  // no decoder. Each ring steps a cycle after its read or write, from a
+  // register, so that the late pop and the widely loaded push drive a few
+  // flops instead of every slot, and the slot in use looks one place ahead
+  // while that step is due. The step registers are kept in four copies,
+  // each for a quarter of the ring.
+  localparam int DUE_COPIES = (STORE < 4) ? STORE : 4;
+  localparam int DUE_SPAN = (STORE + DUE_COPIES - 1) / DUE_COPIES;
+
   logic [65:0] store [STORE];
+  logic [STORE-1:0] write_ring;
+  logic [DUE_COPIES-1:0] write_due;
   logic [STORE-1:0] write_slot;
+  logic [STORE-1:0] read_ring;
+  logic [DUE_COPIES-1:0] read_due;
   logic [STORE-1:0] read_slot;
   logic [5:0] stored;
   logic store_filled;
@@ -39,46 +50,62 @@ module cru_down_fifo
   logic fill;
   logic store_write;
   logic store_read;
-  logic head_load;
+  logic [1:0] head_load;
   logic [65:0] head_next;
 
   // The next head is chosen before the pop is known, so the pop only enables
   // the head register. The store is empty whenever the head is, and a word
-  // written and taken in the same cycle comes from the push.
+  // written and taken in the same cycle comes from the push. The two halves
+  // of the head register are enabled from their own copies of the store
+  // flag, so that the late pop drives two small trees.
+  logic [1:0] half_filled;
+
   assign fill = !head_valid && push;
   assign store_write = head_valid && push;
   assign store_read = head_valid && pop && (store_filled || push);
-  assign head_load = fill || store_read;
   assign head_next = store_filled ? store_head : {push_err, push_sop, push_word};
 
-  logic [5:0] stored_kept;
-  logic [5:0] stored_less;
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      head_load[half] = fill || (head_valid && pop && (half_filled[half] || push));
+    end
+  end
 
-  assign stored_kept = stored + 6'(store_write);
-  assign stored_less = stored_kept - 6'd1;
+  // The count is prepared both ways before the pop is known
+  logic [5:0] stored_if_read;
+  logic [5:0] stored_if_kept;
+  logic filled_if_read;
+  logic filled_if_kept;
+
+  assign stored_if_read = store_write ? stored : stored - 6'd1;
+  assign stored_if_kept = store_write ? stored + 6'd1 : stored;
+  assign filled_if_read = (stored_if_read != 6'd0);
+  assign filled_if_kept = (stored_if_kept != 6'd0);
 
   // Pointers and fill
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
-      write_slot <= STORE'(1);
-      read_slot <= STORE'(1);
+      write_ring <= STORE'(1);
+      write_due <= '0;
+      read_ring <= STORE'(1);
+      read_due <= '0;
       stored <= 6'd0;
       store_filled <= 1'b0;
+      half_filled <= '0;
     end else begin
       if (fill) begin
         head_valid <= 1'b1;
       end else if (pop) begin
         head_valid <= store_read;
       end
-      if (store_write) begin
-        write_slot <= {write_slot[STORE-2:0], write_slot[STORE-1]};
-      end
-      if (store_read) begin
-        read_slot <= {read_slot[STORE-2:0], read_slot[STORE-1]};
-      end
-      stored <= store_read ? stored_less : stored_kept;
-      store_filled <= store_read ? (stored_less != 6'd0) : (stored_kept != 6'd0);
+      write_ring <= write_slot;
+      write_due <= {DUE_COPIES{store_write}};
+      read_ring <= read_slot;
+      read_due <= {DUE_COPIES{store_read}};
+      stored <= store_read ? stored_if_read : stored_if_kept;
+      store_filled <= store_read ? filled_if_read : filled_if_kept;
+      half_filled <= store_read ? {2{filled_if_read}} : {2{filled_if_kept}};
     end
   end
 
@@ -92,6 +119,13 @@ module cru_down_fifo
   end
 
   always_comb begin
+    for (int slot = 0; slot < STORE; slot++) begin
+      write_slot[slot] = write_due[slot / DUE_SPAN] ? write_ring[(slot + STORE - 1) % STORE] : write_ring[slot];
+      read_slot[slot] = read_due[slot / DUE_SPAN] ? read_ring[(slot + STORE - 1) % STORE] : read_ring[slot];
+    end
+  end
+
+  always_comb begin
     store_head = '0;
     for (int slot = 0; slot < STORE; slot++) begin
       store_head = store_head | (store[slot] & {66{read_slot[slot]}});
@@ -100,8 +134,11 @@ module cru_down_fifo
 
   // Head register
   always_ff @(posedge clk) begin
-    if (head_load) begin
-      {head_err, head_sop, head_word} <= head_next;
+    if (head_load[0]) begin
+      head_word[31:0] <= head_next[31:0];
+    end
+    if (head_load[1]) begin
+      {head_err, head_sop, head_word[63:32]} <= head_next[65:32];
     end
   end
 

@@ -102,27 +102,39 @@ module cru_link_rx
   // edges after the timer starts. Such a reply crossed the request, so the
   // partner restarts once more, and credits returned now would be dropped in
   // its Quiet.
+  // state_change is set in each branch rather than compared afterwards,
+  // because it clears the timer that the branches test
+  logic state_change;
+
   always_comb begin
     state_next = state;
+    state_change = 1'b0;
     case (state)
       LINK_DOWN: begin
         if (restart) begin
           state_next = LINK_QUIET;
+          state_change = 1'b1;
         end else if (reply_in && timer >= REPLY_WINDOW) begin
           state_next = LINK_UP;
+          state_change = 1'b1;
         end
       end
       LINK_QUIET: begin
         if (quiet_done) begin
           state_next = LINK_UP;
+          state_change = 1'b1;
         end
       end
       LINK_UP: begin
         if (restart) begin
           state_next = LINK_QUIET;
+          state_change = 1'b1;
         end
       end
-      default: state_next = LINK_DOWN;
+      default: begin
+        state_next = LINK_DOWN;
+        state_change = 1'b1;
+      end
     endcase
   end
 
@@ -132,7 +144,7 @@ module cru_link_rx
       timer <= 7'd0;
     end else begin
       state <= state_next;
-      if (state_next != state) begin
+      if (state_change) begin
         timer <= 7'd0;
       end else if (state == LINK_DOWN) begin
         timer <= timer + 7'd1;
@@ -142,28 +154,36 @@ module cru_link_rx
     end
   end
 
+  // The Up state goes to the down path and the transmitter from registers
+  // of their own, because both feed the admission logic at the die centre
   always_ff @(posedge clk) begin
     if (rst) begin
       send_reply <= 1'b0;
       clear_credits <= 1'b0;
+      link_up <= 1'b0;
+      accept_credits <= 1'b0;
     end else begin
       send_reply <= quiet_done;
       clear_credits <= restart;
+      link_up <= (state_next == LINK_UP);
+      accept_credits <= (state_next == LINK_UP);
     end
   end
 
   assign send_request = (state == LINK_DOWN) && (timer == 7'd0);
-  assign link_up = (state == LINK_UP);
-  assign accept_credits = (state == LINK_UP);
 
   // Up buffer
+  // The padding choice is a register, set one cycle ahead from the next
+  // state, length and count, because the write enable fans out to the whole
+  // error-bit array and must not wait for the count compare.
   logic up_pad;
   logic up_write;
   logic [6:0] up_tail;
   logic [63:0] up_write_data;
   logic up_write_err;
+  logic [7:0] up_count_next;
+  logic [5:0] up_left_next;
 
-  assign up_pad = (state == LINK_QUIET) && (up_left != 6'd0) && (up_count != UP_ENTRIES);
   assign up_write = up_accept || up_pad;
   assign up_write_data = up_pad ? 64'd0 : pin_data;
   assign up_write_err = up_pad || pin_err;
@@ -187,7 +207,17 @@ module cru_link_rx
     end else begin
       up_tail <= up_tail + 7'(up_write);
       up_head <= up_head + 7'(up_pop);
-      up_count <= up_count + 8'(up_write) - 8'(up_pop);
+      up_count <= up_count_next;
+    end
+  end
+
+  assign up_count_next = up_count + 8'(up_write) - 8'(up_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      up_pad <= 1'b0;
+    end else begin
+      up_pad <= (state_next == LINK_QUIET) && (up_left_next != 6'd0) && (up_count_next != UP_ENTRIES);
     end
   end
 
@@ -277,21 +307,29 @@ module cru_link_rx
     .used(down_used)
   );
 
-  // Every accepted down header is offered for an early route lookup
-  assign dn_peek_valid = down_accept && pin_sop;
+  // Every accepted down header is offered for an early route lookup. The Up
+  // state comes from the link_up register rather than a compare of the state,
+  // because the offer starts the lookup path into the route table.
+  assign dn_peek_valid = pin_valid && pin_vc && pin_sop && link_up;
   assign dn_peek_class = pin_data[HDR_CLASS_LSB +: 6];
 
   // Packet framing, for the padding that closes a packet
+  always_comb begin
+    if (up_accept && pin_sop) begin
+      up_left_next = pin_header.length;
+    end else if (up_write && up_left != 6'd0) begin
+      up_left_next = up_left - 6'd1;
+    end else begin
+      up_left_next = up_left;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       up_left <= 6'd0;
       down_left <= 6'd0;
     end else begin
-      if (up_accept && pin_sop) begin
-        up_left <= pin_header.length;
-      end else if ((up_accept || up_pad) && up_left != 6'd0) begin
-        up_left <= up_left - 6'd1;
-      end
+      up_left <= up_left_next;
       if (down_accept && pin_sop) begin
         down_left <= pin_header.length;
       end else if ((down_accept || down_pad) && down_left != 6'd0) begin
@@ -326,27 +364,12 @@ module cru_link_rx
   logic credit_open;
   logic up_credit;
   logic down_credit;
-  logic [7:0] up_owed_base;
-  logic [5:0] down_owed_base;
+  logic owed_reload;
   logic down_pop_returned;
 
   assign credit_open = (state == LINK_UP) && (up_age == 2'd2);
   assign up_credit = credit_open && (up_owed != 8'd0);
   assign down_credit = credit_open && (down_owed != 6'd0 || dn_pop);
-
-  // The pops come late in the cycle, so they are added last. A down pop met
-  // by nothing owed goes out as a credit at once.
-  assign down_pop_returned = credit_open && (down_owed == 6'd0) && (state_next == LINK_UP);
-
-  always_comb begin
-    if (state_next != LINK_UP) begin
-      up_owed_base = UP_ENTRIES - up_count - 8'(up_write);
-      down_owed_base = DOWN_ENTRIES - down_used - 6'(down_push);
-    end else begin
-      up_owed_base = up_owed - 8'(up_credit);
-      down_owed_base = down_owed - 6'(credit_open && down_owed != 6'd0);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -358,14 +381,36 @@ module cru_link_rx
     end
   end
 
-  // Outside Up the partner holds no credits, so every free entry is owed
+  // Outside Up the partner holds no credits, so every free entry is owed.
+  // The select is the present state and not the next one, to keep it off the
+  // pop path. That is exact, because the cycle that leaves Quiet or Down for
+  // Up writes nothing into either buffer.
+  assign owed_reload = (state != LINK_UP);
+
+  // The pops come late in the cycle, so both sums take them directly and the
+  // present state picks one. A down pop met by nothing owed goes out as a
+  // credit at once.
+  logic [7:0] up_free;
+  logic [7:0] up_kept;
+  logic [5:0] down_free;
+  logic [5:0] down_kept;
+
+  assign up_free = UP_ENTRIES - up_count + 8'(up_pop);
+  assign up_kept = up_owed - 8'(up_credit) + 8'(up_pop);
+  assign down_free = DOWN_ENTRIES - down_used;
+  assign down_kept = down_owed - 6'(credit_open && down_owed != 6'd0);
+  assign down_pop_returned = credit_open && (down_owed == 6'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       up_owed <= 8'd0;
       down_owed <= 6'd0;
+    end else if (owed_reload) begin
+      up_owed <= up_free;
+      down_owed <= dn_pop ? down_free + 6'd1 : down_free;
     end else begin
-      up_owed <= up_owed_base + 8'(up_pop);
-      down_owed <= (dn_pop && !down_pop_returned) ? down_owed_base + 6'd1 : down_owed_base;
+      up_owed <= up_kept;
+      down_owed <= (dn_pop && !down_pop_returned) ? down_kept + 6'd1 : down_kept;
     end
   end
 
