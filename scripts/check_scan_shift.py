@@ -50,8 +50,10 @@ def top_ports(text, top):
     end = text.find("endmodule", start.end())
     body = text[start.end():end]
     ports = {}
+    # The keyword must end at a word boundary, so that an instance named
+    # input10000 is no port
     for direction, msb, lsb, names in re.findall(
-            r"\b(input|output|inout)\s*(?:wire\s*)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", body):
+            r"\b(input|output|inout)\b\s*(?:wire\s*)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", body):
         width = abs(int(msb) - int(lsb)) + 1 if msb else 1
         for name in names.split(","):
             ports[name.strip().lstrip("\\")] = (direction, width)
