@@ -43,6 +43,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # High effort builds the medium netlist too and keeps the better one. On
 # this design it gave 12% fewer cells and 60 ps more slack for 2.5 times
 # the run time.
+# The layout estimate counts the constraints' 5% derate, so synthesis does
+# not relax paths that only meet without it
+set_layout_estimate -figures {derate 0.05}
+
 synthesize -effort high -stages $out/stages
 
 # Reports
