@@ -85,8 +85,12 @@ scheduler reads only the heads of the buffers. For each source it holds the
 head packet's header in a register, taken from the receive port's record of
 the last header written or read ahead through the buffer's read port in the
 cycle in which the previous header was issued, which needs no buffer read.
-It looks up the class of one head per cycle in its copy of the route table.
-A class starts when every contributor's head packet is of that class.
+It takes one candidate class at a time from the heads in round-robin
+order, looks it up in its copy of the route table and starts it when every
+contributor's head packet is of that class. A candidate takes about five
+cycles from lookup to start, which is hidden behind the packet in progress
+for packets of 7 words or more, so back-to-back packets of that length run
+at full rate; back-to-back barriers take about 8 cycles each.
 
 The result header is made by the scheduler (class, op, type and length of
 the contributions, and the OR of their error flags) and travels beside the
@@ -119,8 +123,12 @@ six leaves node 4 combines node 3 = (node 0, node 1) with node 2. Every node
 has three pipeline stages for every operation, so the whole tree has one
 latency. Unused leaves hold the operation's identity, which is exact for
 every operation (for FP64 sum, x + (-0) = x for every x that is not a NaN).
-The FP64 adder is split into alignment, addition with leading-zero count,
-and normalization with rounding.
+Stage 1 only registers the operands, one shared comparison of their low 63
+bits, the MIN/MAX choice and the FP64 exponent distance, so that the leaf
+registers drive few gates. Stage 2 selects the integer and bitwise results
+and, for FP64 sum, aligns, adds and predicts the leading zeros. Stage 3
+rounds a result that moved at most two places, or normalizes one that lost
+three or more leading zeros and needs no rounding.
 
 Down path
 ~~~~~~~~~
@@ -372,3 +380,43 @@ Margins
      - 941 ps less the link layer's 612 ps
    * - 32-cycle quiet time, 128-cycle retry
      - Twice the credit loop; more than the quiet time plus the loop
+
+Size
+----
+
+``LEAVES`` was set at the first synthesis, as the leaf count that comes
+nearest the planned 48,000 cells. That synthesis (see runs, First synthesis
+and the leaf count) gave 108,766 cells at 4 leaves, 110,282 at 5 and 113,899
+at 6, so ``LEAVES`` is 4. The block is more than twice the plan because the
+whole-packet admission of the down path needs 53-word down FIFOs, which are
+flip-flops: the six hold about 21,000 of the block's 33,000 flip-flops and
+their read multiplexers most of the rest of the growth. The planned size
+table was made for 16-word FIFOs.
+
+.. list-table:: Synthesized size, ``LEAVES`` = 4, at the commit that rebalanced the combine node
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Cells
+     - about 127,000
+   * - Flip-flops
+     - about 33,300
+   * - Cell area
+     - about 21,100 um2
+   * - Scan chains
+     - 96, at most 400 flip-flops each
+
+Verification
+------------
+
+The reference model (``model/cru_model.sv``) and the top-level testbench
+(``tb/cru_tb.sv``) were written from this plan and the interface document.
+The bench's runs and what each checks are listed in its README. The
+alignment, credit and link restart protocol is model-checked in Murphi (see
+PAITA-CRU protocol models). The clock controllers have a testbench of their
+own (``tb/occ_tb.sv``). The project's own checks cover the four-state reset,
+the SLVT share, the scan shift through every chain, the floorplan and scan
+rules of the placed layout, and the clock trees' insertion delay and skew in
+every mode and corner.
+
