@@ -191,3 +191,8 @@ test: signoff-bench occ-tb check-reset-x check-cases place check-floorplan-fault
 signoff: $(ROUTE_DIR)/$(TOP).gds
 	-$(MAKE) check-clock-tree check-clock-tree-fault checks check-cases check-floorplan-fault
 	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
+
+# The README's picture: the placed layout, scaled down to 400 pixels and 16
+# colours so that it stays small in the repository
+doc/placed.png: $(PLACE_DIR)/place_detail.png
+	convert $< -resize 400x -colors 16 $@
