@@ -47,7 +47,7 @@ met with margin. The floorplan check passed every rule: die 165.510 by
 macros in their columns and orientations, keep-outs clear, pins on their
 edges and 96 chains of at most 338 flops, one domain each. SLVT cells are
 3.2% of the 132,700 placed cells. The placed netlist was proved equal to the
-RTL (eqcheck, scan_en held at 0), and ``signoff run --early`` on the placed
+RTL (equivalence check, scan_en held at 0), and ``signoff run --early`` on the placed
 DEF passed placement, sdc, constrained and exceptions. The static drop
 estimate of the placement step is 6.9 mV against 18.9 mV, an estimate that
 rests on the planned power and the macros' typical views.
