@@ -80,3 +80,6 @@ define run_occ_tb_simulator
 	done
 	@echo "occ_tb: 8 simulator runs passed"
 endef
+
+# The unit benches' scripts take the four-state simulator's command from here
+SIMULATOR := $(SIM)
