@@ -196,3 +196,11 @@ signoff: $(ROUTE_DIR)/$(TOP).gds
 # colours so that it stays small in the repository
 doc/placed.png: $(PLACE_DIR)/place_detail.png
 	convert $< -resize 400x -colors 16 $@
+
+# Unit benches of the RTL authors, in Verilator and the four-state simulator
+.PHONY: unit
+unit:
+	SIMULATOR="$(SIMULATOR)" tests/unit/combine/run.sh $(BUILD)/unit/combine all
+	SIMULATOR="$(SIMULATOR)" tests/unit/clocks/run.sh $(BUILD)/unit/clocks all
+	SIMULATOR="$(SIMULATOR)" tests/unit/links/run.sh $(BUILD)/unit/links all
+	$(MAKE) -C tests/unit/align check

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Stream and two-clock buffer unit benches in both simulators: ./run.sh OUT_DIR [verilator|poppy|all]
+# Stream and two-clock buffer unit benches in both simulators: ./run.sh OUT_DIR [verilator|four_state|all]
 set -u -o pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${1:?usage: run.sh OUT_DIR [verilator|poppy|all]}
+out=${1:?usage: run.sh OUT_DIR [verilator|four_state|all]}
 which_sim=${2:-all}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -93,11 +93,11 @@ run_verilator() {
   judge "$name" "$log" "$status" "$expect" "$bench"
 }
 
-run_poppy() {
+run_four_state() {
   local bench=$1 words=$2 expect=$3
   local top="tb_$bench"
-  local name="poppy $bench ${words// /,}"
-  local log="$out/poppy_${bench}_${words// /_}.log"
+  local name="four_state $bench ${words// /,}"
+  local log="$out/four_state_${bench}_${words// /_}.log"
   local status=0
   local seed
   seed=$(echo "$words" | sed -n 's/.*seed=\([0-9]*\).*/\1/p')
@@ -107,12 +107,12 @@ run_poppy() {
     start=()
   fi
   # shellcheck disable=SC2046
-  timeout 600 poppy sim --threads 4 --top "$top" --seed "${seed:-7}" "${start[@]}" \
+  timeout 600 ${SIMULATOR:?the four-state simulator command, from tools/tools.mk} --top "$top" --seed "${seed:-7}" "${start[@]}" \
     "${common[@]}" "$root/rtl/cru_$bench.sv" "$here/$top.sv" -v "$cells" $(plusargs "$words") > "$log" 2>&1 || status=$?
   judge "$name" "$log" "$status" "$expect" "$bench"
 }
 
-for sim in verilator poppy; do
+for sim in verilator four_state; do
   if [ "$which_sim" != all ] && [ "$which_sim" != "$sim" ]; then
     continue
   fi
@@ -127,13 +127,13 @@ for sim in verilator poppy; do
   for words in "${eject_faults[@]}"; do
     "run_$sim" eject "$words" fail
   done
-  if [ "$sim" = poppy ]; then
+  if [ "$sim" = four_state ]; then
     for bench in inject eject; do
       for words in "${unknown_passing[@]}"; do
-        run_poppy "$bench" "$words" pass
+        run_four_state "$bench" "$words" pass
       done
       for words in "${unknown_faults[@]}"; do
-        run_poppy "$bench" "$words" fail
+        run_four_state "$bench" "$words" fail
       done
     done
   fi

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
-# Link port and down path unit benches in both simulators: ./run.sh OUT_DIR [verilator|poppy|all]
+# Link port and down path unit benches in both simulators: ./run.sh OUT_DIR [verilator|four_state|all]
 set -u -o pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=${1:?usage: run.sh OUT_DIR [verilator|poppy|all]}
+out=${1:?usage: run.sh OUT_DIR [verilator|four_state|all]}
 which_sim=${2:-all}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -82,21 +82,21 @@ run_verilator() {
   judge "verilator $name" "$log" "$status" "$expect" "$pattern"
 }
 
-run_poppy() {
+run_four_state() {
   local name=$1 top=$2 parameters=$3 plusargs=$4 expect=$5 pattern=$6
-  local log="$out/poppy_$name.log"
+  local log="$out/four_state_$name.log"
   local status=0
   local options=()
   for parameter in $parameters; do
     options+=(-G "$parameter")
   done
   # shellcheck disable=SC2046,SC2086
-  timeout 900 poppy sim --threads 4 --top "$top" "${options[@]}" --seed 7 \
+  timeout 900 ${SIMULATOR:?the four-state simulator command, from tools/tools.mk} --top "$top" "${options[@]}" --seed 7 \
     $(files_for "$top") "$here/$top.sv" $plusargs > "$log" 2>&1 || status=$?
-  judge "poppy $name" "$log" "$status" "$expect" "$pattern"
+  judge "four_state $name" "$log" "$status" "$expect" "$pattern"
 }
 
-for sim in verilator poppy; do
+for sim in verilator four_state; do
   if [ "$which_sim" != all ] && [ "$which_sim" != "$sim" ]; then
     continue
   fi
