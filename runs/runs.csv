@@ -1,4 +1,5 @@
 run,date,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,cell_area_um2,record
-first_synthesis,2026-12-23,,synthesis LEAVES=4,-245,,,,,17231,first_synthesis.rst
-down_credits,2026-12-23,,bench workload,,,,,,,down_credits.rst
+first_synthesis,2026-12-23,(RTL of 04:28),synthesis LEAVES=4,-245,,,,,17231,first_synthesis.rst
+down_credits,2026-12-23,22f9425,bench workload,,,,,,,down_credits.rst
 placement_415c292,2026-12-23,415c292,detailed placement,44.3,0,,0,,23748,placement_415c292.rst
+placement_d63fb3e,2026-12-23,d63fb3e,detailed placement,29.0,0,,0,,21095,placement_d63fb3e.rst

@@ -24,20 +24,20 @@ gave the figure.
 
 | Target (specification) | Measured | Run, commit |
 |---|---|---|
-| Up throughput at least 68,000 Mb/s | 68,013 Mb/s | bench `+test=workload`, db8ac29 |
-| Down throughput at least 68,000 Mb/s | 68,013 Mb/s | bench `+test=workload`, db8ac29 |
-| Down path at most 6 tree cycles | 6 cycles | bench `+test=routes`, db8ac29 |
-| About 48,000 cells, `LEAVES` 4 to 6 | 132,700 placed cells at `LEAVES` = 4 (sign-off's size bar is 144,000 synthesized) | placement, 415c292 |
-| 1.6:1 tall, 53% utilization | 1.6003, 0.530 as sized, 0.553 as placed | placement, 415c292 |
-| Setup at SS with 5% OCV, 30 ps uncertainty | clk_tree +44.3 ps, clk_noc +171.1 ps, clk_reg +5.6 ns at placement, ideal clocks | placement, 415c292 |
+| Up throughput at least 68,000 Mb/s | 68,013 Mb/s | bench `+test=workload`, d63fb3e |
+| Down throughput at least 68,000 Mb/s | 68,013 Mb/s | bench `+test=workload`, d63fb3e |
+| Down path at most 6 tree cycles | 6 cycles | bench `+test=routes`, d63fb3e |
+| About 48,000 cells, `LEAVES` 4 to 6 | 127,543 synthesized and 138,216 placed cells at `LEAVES` = 4 (sign-off's size bar is 144,000 synthesized) | placement, d63fb3e |
+| 1.6:1 tall, 53% utilization | 1.6004, 0.530 as sized, 0.552 as placed | placement, d63fb3e |
+| Setup at SS with 5% OCV, 30 ps uncertainty | clk_tree +29.0 ps, clk_noc +146.2 ps, clk_reg +5.6 ns at placement, ideal clocks | placement, d63fb3e |
 | Hold at SS and FF, 8 ps uncertainty | not measured by sign-off; +8.6 ps in a trial route of an older netlist | runs/first_route.rst |
 | Skew at most 80 ps, insertion at most 350 ps, every mode | not measured on this RTL; 15 ps and 286 ps in the trial route | runs/first_route.rst |
-| Link ports 612 ps, streams 409 ps, register and scan 4 ns | held by the constraints, met at placement (inputs +154 ps, outputs +108 ps on clk_tree) | placement, 415c292 |
-| SLVT at most 32% of cells | 3.2% | placement, 415c292 |
-| Static IR drop 3% per rail (18.9 mV) | 6.9 mV estimate at placement (planned power, typical macro views) | placement, 415c292 |
-| Scan chains at most 400 flops, one domain each | 96 chains, longest 338 | placement, 415c292 |
+| Link ports 612 ps, streams 409 ps, register and scan 4 ns | held by the constraints, met at placement (inputs +169 ps, outputs +67 ps on clk_tree) | placement, d63fb3e |
+| SLVT at most 32% of cells | 2.5% | placement, d63fb3e |
+| Static IR drop 3% per rail (18.9 mV) | 7.5 mV estimate at placement (planned power, typical macro views) | placement, d63fb3e |
+| Scan chains at most 400 flops, one domain each | 96 chains, longest 350, all shifted | placement, d63fb3e |
 | Routing M1 to M7 | not routed on this RTL | |
-| Mutants 26 of 30 and 14 of 20 caught | 24 of 30 and 12 of 20 (listed in tb/pending) | sign-off mutants, db8ac29 |
+| Mutants 26 of 30 and 14 of 20 caught | 26 of 30 and 9 of 20 (listed in tb/pending) | sign-off mutants, d63fb3e |
 | DRC, LVS, antennas, power, full sign-off in every mode | not run | |
 
 ## Building and testing
