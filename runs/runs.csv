@@ -3,3 +3,4 @@ first_synthesis,2026-12-23,(RTL of 04:28),synthesis LEAVES=4,-245,,,,,17231,firs
 down_credits,2026-12-23,22f9425,bench workload,,,,,,,down_credits.rst
 placement_415c292,2026-12-23,415c292,detailed placement,44.3,0,,0,,23748,placement_415c292.rst
 placement_d63fb3e,2026-12-23,d63fb3e,detailed placement,29.0,0,,0,,21095,placement_d63fb3e.rst
+route_415c292,2026-12-23,415c292,final (routed),9.8,0,8.5,0,0,,route_415c292.rst
