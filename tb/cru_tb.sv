@@ -828,8 +828,8 @@ module cru_tb;
       cls = random_range(0, 63);
       if (cls inside {classes}) continue;
       classes.push_back(cls);
-      root = chance(40);
-      parent = random_range(0, LINKS - 1);
+      root = chance(30);
+      parent = classes.size() - 1;
       do begin
         contributors = 7'(random32());
         if (!root) contributors[parent] = 1'b0;
@@ -899,6 +899,17 @@ module cru_tb;
                                   p % 3 == 0 ? TYPE_FP64 : random_range(0, 2), random_range(1, 32), 30));
     end
     drain(6000, "two_pass, six sources");
+
+    // two-pass and single-pass classes back to back on the same sources
+    for (int i = 0; i < LINKS; i++) begin
+      partners[i].gap_percent[0] = 0;
+    end
+    cores_out.stall_percent = 0;
+    for (int p = 0; p < 12; p++) begin
+      void'(post_random_reduction(p % 3 == 2 ? SIX : ALL, p % 2 == 0 ? OP_SUM : OP_MAX,
+                                  p % 4 == 0 ? TYPE_FP64 : TYPE_SIGNED, random_range(0, 6)));
+    end
+    drain(6000, "two_pass, classes interleaved");
     check_credits_home();
     check_counters();
   endtask
@@ -1201,6 +1212,7 @@ module cru_tb;
     localparam int BLOCKED = 50;
     localparam int STREAM = 51;
     localparam int ROOTED = 52;
+    localparam int FIFO_CLASS = 53;
     localparam int PACKETS = 20;
     int posted;
     longint start;
@@ -1248,6 +1260,16 @@ module cru_tb;
 
     partners[2].release_credits(1);
     drain(3000, "down_block");
+
+    // Short packets queue in link 2's down FIFO while their child is blocked
+    set_route(FIFO_CLASS, make_route(7'b000_0000, 2, 1'b0, 7'b000_0011));
+    partners[0].withhold[1] = 1'b1;
+    for (int p = 0; p < 12; p++) begin
+      void'(post_down(2, make_part(FIFO_CLASS, OP_SUM, TYPE_UNSIGNED, p % 4 == 3 ? MAX_LENGTH : p % 3)));
+    end
+    tree_cycles(300);
+    partners[0].release_credits(1);
+    drain(3000, "down_block, link 2 held");
     check_credits_home();
     check_counters();
   endtask
@@ -1350,6 +1372,79 @@ module cru_tb;
     end
   endtask
 
+  // A partner's request on one link in mid-traffic both ways
+  task automatic restart_one_link(int link);
+    localparam int PAUSE = 7;
+    localparam int HELD_PACKETS = 5;
+    int other;
+    int cut_class;
+    int stream_class;
+    int up_class;
+    cru_packet part;
+    cru_packet local_part;
+    cru_packet closed;
+    cru_packet result;
+    bit malformed;
+    int tag;
+    int waited;
+
+    other = (link + 3) % LINKS;
+    cut_class = 20 + link;
+    stream_class = 26 + link;
+    up_class = 32 + link;
+    set_route(cut_class, make_route(7'b100_0000 | 7'(1 << link), 0, 1'b1, 7'b100_0000 | 7'(1 << ((link + 1) % LINKS))));
+    set_route(stream_class, make_route(7'b000_0000, other, 1'b0, 7'(1 << link)));
+    set_route(up_class, make_route(7'(1 << other), link, 1'b0, 7'(1 << other)));
+
+    for (int p = 0; p < 6; p++) begin
+      void'(post_down(other, make_part(stream_class, OP_SUM, TYPE_UNSIGNED, MAX_LENGTH)));
+      void'(post_random_reduction(up_class, OP_XOR, TYPE_UNSIGNED, random_range(1, MAX_LENGTH)));
+    end
+    part = make_part(cut_class, OP_SUM, TYPE_UNSIGNED, MAX_LENGTH);
+    local_part = make_part(cut_class, OP_SUM, TYPE_UNSIGNED, MAX_LENGTH);
+    tag = next_tag++;
+    partners[link].push(0, part, tree_cycle, tag, PAUSE);
+    cores_in.push_packet(local_part, tag, tree_cycle);
+    waited = 0;
+    while (!(partners[link].current[0] != null && partners[link].current[0].sent == PAUSE) && waited < 500) begin
+      @(posedge clk_tree);
+      waited++;
+    end
+    tree_cycles(20);
+    closed = new();
+    for (int k = 0; k < PAUSE; k++) begin
+      closed.add(part.words[k], part.err[k]);
+    end
+    for (int k = PAUSE; k <= MAX_LENGTH; k++) begin
+      closed.add(64'h0, 1'b1);
+    end
+    result = reduce('{closed, local_part}, leaves, malformed);
+    expect_result(cut_class, result, tag);
+    expect_cut++;
+    if (board.pending_at(link, stream_class) < 2) begin
+      fail($sformatf("the down stream to link %0d was not under way at its restart", link));
+    end
+    partners[link].restart(0);
+    wait_links(800, 6'(1 << link));
+
+    // The partner returns no freed up entry for a while, so credits kept
+    // from before the request would show as words beyond its 128 entries.
+    partners[link].withhold[0] = 1'b1;
+    for (int p = 0; p < HELD_PACKETS; p++) begin
+      void'(post_random_reduction(up_class, OP_SUM, TYPE_UNSIGNED, MAX_LENGTH));
+    end
+    tree_cycles(HELD_PACKETS * 33 + 200);
+    if (partners[link].withheld[0] > UP_CREDITS) begin
+      fail($sformatf("link %0d took %0d up words after its restart with %0d credits returned", link,
+                     partners[link].withheld[0], UP_CREDITS));
+    end
+    partners[link].release_credits(0);
+    drain(3000, $sformatf("restart of link %0d", link));
+    check_register(REG_STATUS, 32'h3F, $sformatf("STATUS after the restart of link %0d", link), 32'h3F);
+    check_credits_home();
+    check_counters();
+  endtask
+
   // Link restarts: a partner's request mid-packet, tree resets, lost requests
   task automatic test_restart();
     localparam int CUT = 54;
@@ -1408,6 +1503,12 @@ module cru_tb;
     check_register(REG_STATUS, 32'h3F, "STATUS after the restart of link 1", 32'h3F);
     check_credits_home();
     check_counters();
+
+    // every link in turn restarts while it carries a cut contribution, a
+    // down stream and up results of a class whose parent it is
+    for (int link = 0; link < LINKS; link++) begin
+      restart_one_link(link);
+    end
 
     // a tree reset alone with the links idle
     tree_cycles(50);

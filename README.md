@@ -38,7 +38,7 @@ gave the figure.
 | Static IR drop 3% per rail (18.9 mV) | 7.5 mV estimate at placement (planned power, typical macro views) | placement, d63fb3e |
 | Scan chains at most 400 flops, one domain each | 96 chains, longest 350, all shifted | placement, d63fb3e |
 | Routing M1 to M7 | routed with no overflow, router marker or antenna violation; setup +9.8 ps worst in the flow's own timing | route, 415c292 |
-| Mutants 26 of 30 and 14 of 20 caught | 26 of 30 and 9 of 20 (listed in tb/pending) | sign-off mutants, d63fb3e |
+| Mutants 26 of 30 and 14 of 20 caught | 26 of 30 and 14 of 20, with the directed restart, two-pass and down-block steps | sign-off mutants, this commit's bench on d63fb3e's RTL |
 | DRC, LVS, antennas, power, full sign-off in every mode | not run | |
 
 ## Building and testing
