@@ -228,6 +228,18 @@ arrive within one period of each other.
    * - ``u_inject.u_fifo.rd_in_reset``
      - ``u_inject.u_fifo.u_rd_reset_sync``
      - two-flop synchronizer
+   * - ``u_reg_port.request``
+     - ``u_reg_port.u_request_sync``
+     - two-flop synchronizer
+   * - ``u_reg_port.held_write``, ``held_addr``, ``held_wdata``
+     - ``u_reg_port.access_*``
+     - held value, loaded when ``u_request_sync`` shows the request
+   * - ``u_reg_port.answer``
+     - ``u_reg_port.u_answer_sync``
+     - two-flop synchronizer
+   * - ``u_reg_port.answer_data``
+     - ``u_reg_port.reg_rdata``
+     - held value, loaded when ``u_answer_sync`` shows the answer
    * - ``u_inject.u_fifo.u_ram``, ``u_eject.u_fifo.u_ram``
      - the macro's read port
      - entries are read only after they are published

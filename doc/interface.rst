@@ -544,6 +544,8 @@ accesses are therefore strictly one at a time, in the order issued.
 
 Counters wrap at 2^16. Other addresses read 0 and ignore writes; every access
 is acknowledged.
+Write data outside a register's field is ignored, so ``reg_wdata[31:28]``
+is never read.
 
 Test ports
 ----------
