@@ -222,7 +222,7 @@ foreach port {clk_tree clk_noc clk_reg scan_clk} {
     for {set step 1} {$step <= $steps} {incr step} {
       set name "${port}_repeater_${chain}_$step"
       set buffer [odb::dbInst_create $block $repeater $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block "${name}_out"]
       $output setSigType CLOCK
       [$buffer findITerm A] connect $feed
       [$buffer findITerm Y] connect $output

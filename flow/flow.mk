@@ -126,6 +126,12 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/final.sha256
 
 $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).spef: $(ROUTE_DIR)/$(TOP).odb
 
+# The routed layout picture
+$(ROUTE_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).def flow/picture.tcl
+	PLACE_DIR=$(PLACE_DIR) PICTURE_DEF=$(ROUTE_DIR)/$(TOP).def PICTURE_FILE=$@ USE_SLVT=$(USE_SLVT) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) flow/picture.tcl > $(ROUTE_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(ROUTE_DIR)/picture.log >&2; exit 1; }
+
 # GDS from the final DEF and the kit's cell layouts. The macros have no
 # layout in the kit and stay empty cells.
 $(ROUTE_DIR)/$(TOP).gds: $(ROUTE_DIR)/$(TOP).def scripts/merge_gds.py

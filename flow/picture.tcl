@@ -3,12 +3,13 @@ source flow/settings.tcl
 
 set stage [setting PICTURE_STAGE place_detail]
 set picture [setting PICTURE_FILE $place_dir/$stage.png]
+set picture_def [setting PICTURE_DEF $place_dir/$stage.def]
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $place_dir/$stage.def
+read_def $picture_def
 
 # Cells, macros and pins, without the supply grid
 # The display controls work only inside the window, which gui::show opens
