@@ -12,7 +12,8 @@ BUILD := build
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL_PARAMETERS := LEAVES=$(LEAVES)
 CLOCK_PORTS := clk_tree clk_noc clk_reg scan_clk
-CONSTRAINT_FILES := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
+# The timing model's constraints serve only the hand-off views
+CONSTRAINT_FILES := $(sort $(filter-out constraints/model.sdc,$(wildcard constraints/*.sdc constraints/*.tcl))) /opt/signoff/sdc.tcl
 
 # Kit views
 FLOW_HOME ?= /opt/orfs/flow
@@ -96,6 +97,7 @@ floorplan place route:
 	@echo "flow/flow.mk is not there yet, so the layout stages can't run" >&2
 	@exit 1
 endif
+include flow/handoff.mk
 
 # Protocol models, outside CI
 model:
@@ -188,13 +190,25 @@ test: signoff-bench occ-tb check-reset-x check-cases place check-floorplan-fault
 # The whole sign-off, from a clean checkout to GDS, and the own checks that
 # stand beside it. It runs outside CI.
 .PHONY: signoff
-signoff: $(ROUTE_DIR)/$(TOP).gds
-	-$(MAKE) check-clock-tree check-clock-tree-fault checks check-cases check-floorplan-fault
-	$(SIGNOFF) --out $(BUILD)/signoff/$(TOP)
+FINAL_CHECKS := SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v RESET_X_NETLIST=$(ROUTE_DIR)/$(TOP).v VT_DESIGN=$(ROUTE_DIR)/$(TOP).def
+SIGNOFF_CORES ?= 4
 
-# The README's picture: the placed layout, scaled down to 400 pixels and 16
+# Every own check runs, on the final layout, even after one fails. A failure
+# is accepted only while signoff/pending lists its key.
+signoff: $(ROUTE_DIR)/$(TOP).gds
+	status=0; \
+	scripts/listed.sh floorplan $(MAKE) check-floorplan check-floorplan-fault || status=1; \
+	scripts/listed.sh clock_tree $(MAKE) check-clock-tree check-clock-tree-fault || status=1; \
+	scripts/listed.sh scan_shift $(MAKE) check-scan-shift $(FINAL_CHECKS) || status=1; \
+	scripts/listed.sh reset_x $(MAKE) check-reset-x check-reset-x-netlist $(FINAL_CHECKS) || status=1; \
+	scripts/listed.sh vt_share $(MAKE) check-vt-share $(FINAL_CHECKS) || status=1; \
+	scripts/listed.sh check_cases $(MAKE) check-cases || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	exit $$status
+
+# The README's picture: the routed layout, scaled down to 400 pixels and 16
 # colours so that it stays small in the repository
-doc/placed.png: $(PLACE_DIR)/place_detail.png
+doc/routed.png: $(ROUTE_DIR)/$(TOP).png
 	convert $< -resize 400x -colors 16 $@
 
 # Unit benches of the RTL authors, in Verilator and the four-state simulator
