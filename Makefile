@@ -113,9 +113,10 @@ SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAIN_FILE ?= $(BUILD)/place/scan_chains.txt
 
 .PHONY: checks check-cases check-reset-x check-reset-x-netlist check-vt-share check-scan-shift \
-  check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault
+  check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault \
+  check-down-latency check-down-latency-fault
 
-checks: check-reset-x check-reset-x-netlist check-vt-share check-scan-shift
+checks: check-reset-x check-reset-x-netlist check-vt-share check-scan-shift check-down-latency
 
 check-reset-x:
 	$(CHECK_ENV) python3 scripts/check_reset_x.py --leaves $(LEAVES) --out $(CHECK_DIR)/reset_x
@@ -129,8 +130,20 @@ check-vt-share: $(VT_DESIGN)
 check-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
 	$(CHECK_ENV) python3 scripts/check_scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAIN_FILE) --out $(CHECK_DIR)/scan_shift
 
+# Down-path latency in tree cycles, from the bench's routes run in the
+# four-state simulator: it prints FIGURE down_latency_cycles and fails above
+# the specification's 6 cycles
+LATENCY_DIR := $(BUILD)/checks/down_latency
+LATENCY_SIM = $(SIM) $(RTL_FILES) $(wildcard macros/*.sv) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v model/cru_model.sv tb/cru_tb_pkg.sv tb/cru_tb.sv --top cru_tb --seed 1 +test=routes +seed=1
+
+check-down-latency:
+	@mkdir -p $(LATENCY_DIR)
+	$(LATENCY_SIM) > $(LATENCY_DIR)/routes.log 2>&1 || { tail -5 $(LATENCY_DIR)/routes.log >&2; exit 1; }
+	tail -1 $(LATENCY_DIR)/routes.log | grep -qx 'BENCH PASS'
+	grep '^FIGURE down_latency_cycles' $(LATENCY_DIR)/routes.log
+
 # Each check on its hand-made inputs, which must make it fail
-check-cases: check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault
+check-cases: check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault check-down-latency-fault
 
 check-reset-x-fault:
 	$(CHECK_ENV) python3 scripts/check_reset_x.py --leaves $(LEAVES) --patch tests/cases/reset_x_valid_without_reset.patch \
@@ -140,6 +153,14 @@ check-vt-share-fault:
 	@mkdir -p $(CHECK_DIR)
 	python3 scripts/check_vt_share.py tests/cases/vt_share_slvt.v > $(CHECK_DIR)/vt_share_fault.log; test $$? -eq 1
 	grep '^CHECK vt_share FAIL slvt_pct=40.0 ' $(CHECK_DIR)/vt_share_fault.log
+
+# The same run with the bound lowered to 5 cycles, below the 6 it measures
+check-down-latency-fault:
+	@mkdir -p $(LATENCY_DIR)
+	$(LATENCY_SIM) +down_latency_bound=5 > $(LATENCY_DIR)/fault.log 2>&1 || true
+	if tail -1 $(LATENCY_DIR)/fault.log | grep -qx 'BENCH PASS'; then \
+	  echo "the latency check passed a bound of 5 cycles" >&2; exit 1; fi
+	grep -q "down path took 6 cycles .* the bound is 5" $(LATENCY_DIR)/fault.log
 
 check-scan-shift-case:
 	$(CHECK_ENV) python3 scripts/check_scan_shift.py tests/cases/scan_chains.v tests/cases/scan_chains.txt \
@@ -178,7 +199,7 @@ SIGNOFF := signoff run signoff/$(TOP).toml
 .PHONY: signoff-bench signoff-early test
 
 signoff-bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 signoff-early: $(PLACE_DIR)/place_detail.def
 	$(SIGNOFF) --early $(PLACE_DIR)/place_detail.def --out $(BUILD)/signoff/early
@@ -202,6 +223,7 @@ signoff: $(ROUTE_DIR)/$(TOP).gds
 	scripts/listed.sh scan_shift $(MAKE) check-scan-shift $(FINAL_CHECKS) || status=1; \
 	scripts/listed.sh reset_x $(MAKE) check-reset-x check-reset-x-netlist $(FINAL_CHECKS) || status=1; \
 	scripts/listed.sh vt_share $(MAKE) check-vt-share $(FINAL_CHECKS) || status=1; \
+	scripts/listed.sh down_latency $(MAKE) check-down-latency || status=1; \
 	scripts/listed.sh check_cases $(MAKE) check-cases || status=1; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status

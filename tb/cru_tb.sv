@@ -26,6 +26,7 @@ module cru_tb;
   localparam logic [31:0] WAIT_LIMIT_RESET = 32'h000F_FFFF;
 
   real tree_period = 0.941;
+  int down_latency_bound = 6;
   string test_name = "workload";
   int unsigned seed = 1;
   int leaves = 6;
@@ -1326,8 +1327,9 @@ module cru_tb;
       if (latency > worst) worst = latency;
     end
     $display("FIGURE down_latency_cycles %0d", worst);
-    if (worst > 6 || worst <= 0) begin
-      fail($sformatf("down path took %0d cycles from the parent's pins to the child's, the bound is 6", worst));
+    if (worst > down_latency_bound || worst <= 0) begin
+      fail($sformatf("down path took %0d cycles from the parent's pins to the child's, the bound is %0d",
+                     worst, down_latency_bound));
     end
 
     // a rewritten down mask takes effect
@@ -2095,6 +2097,8 @@ module cru_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", tree_period));
+    // The specification's bound is 6; the latency check's fault case lowers it
+    void'($value$plusargs("down_latency_bound=%d", down_latency_bound));
     seed_random(seed);
     board = new();
     for (int i = 0; i < LINKS; i++) begin
