@@ -629,6 +629,15 @@ While ``rst_tree_n`` is low or the injection buffer is being flushed,
 register request is held until the tree domain is out of reset and then
 served. While ``rst_noc_n`` is low, ``axis_in_tready`` and
 ``axis_out_tvalid`` are low. While ``rst_reg_n`` is low, ``reg_ack`` is low.
+
+These hold from the fourth edge of a domain's clock after its reset pin
+falls. At power-up the outputs of a domain keep their power-up state until
+then: the domain's clock mux opens its functional branch within two falling
+edges of the clock, and the output registers are cleared synchronously, one
+stage behind the reset of the logic that feeds them. The partners must ignore
+the link, stream and register outputs of the CRU for those four edges, as
+they do while their own logic is in reset. A reset during operation, with the
+muxes open, quiets the outputs within two edges.
 A request that is present when a reset ends is served once the domain is out
 of reset.
 

@@ -207,6 +207,14 @@ module cru_tb;
   int tree_reset_reg_edges;
   longint reg_cycle;
 
+  // At power-up a domain's outputs are judged from this many edges after its
+  // reset pin falls. The controller's mux opens its functional branch within
+  // two falling edges (PAITA-CRU plan, Resets; Clocking, resets and the
+  // two-clock buffers), so the first edge that reaches the domain may be the
+  // third, and an output register behind a reset register clears one edge
+  // later. Until then the outputs hold their power-up state.
+  localparam int POWER_UP_EDGES = 4;
+
   // Tree clock: link partners and pin checks
   always @(posedge clk_tree) begin
     tree_cycle++;
@@ -216,7 +224,7 @@ module cru_tb;
         tree_reset_edge = tree_cycle;
       end
       tree_reset = 1'b1;
-      if (tree_cycle - tree_reset_edge >= 3) begin
+      if (tree_cycle - tree_reset_edge >= POWER_UP_EDGES) begin
         tree_judged = 1'b1;
       end
     end else if (tree_reset) begin
@@ -260,7 +268,7 @@ module cru_tb;
         noc_reset_edge = noc_cycle;
       end
       noc_reset = 1'b1;
-      if (noc_cycle - noc_reset_edge >= 3) begin
+      if (noc_cycle - noc_reset_edge >= POWER_UP_EDGES) begin
         noc_judged = 1'b1;
       end
     end else begin
@@ -309,7 +317,7 @@ module cru_tb;
     if (rst_reg_n !== 1'b1) begin
       reg_reset = 1'b1;
       reg_reset_edges++;
-      if (reg_reset_edges >= 3) begin
+      if (reg_reset_edges >= POWER_UP_EDGES + 1) begin
         reg_judged = 1'b1;
       end
     end else begin
