@@ -29,14 +29,24 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m7_cut_pitch
 # Macro supply pins are M4 bars. The buffers draw 2.5 mW each through a
 # width of 8.36 um, which the core's M5 pitch crosses only once or twice, so
 # their grid has M5 straps of its own at a finer pitch, joined to the M6 straps
-# that cross their 33.6 um height. The route tables are too short for an M6
-# strap to cross them and take the core's M5 straps.
+# that cross their 33.6 um height.
 define_pdn_grid -name buffers -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo $macro_halo
 add_pdn_stripe -grid buffers -layer M5 -width $m5_width -spacing $m5_spacing -pitch $buffer_m5_pitch -offset $buffer_m5_offset
 add_pdn_connect -grid buffers -layers {M4 M5}
 add_pdn_connect -grid buffers -layers {M5 M6}
+
+# The route tables are 6 um tall, too short for a core M6 strap to cross
+# them. With only the core's M5 straps over their M4 bars (16 VSS and 24 VDD
+# vias), the sign-off drop analysis of the first routed layout put them at
+# 3.9% (VSS) and 3.1% (VDD), each table drawing 3.8 mW. Their own grid has M5
+# straps at the buffers' pitch and M6 straps across them, which join the
+# core's M7 straps right above.
 define_pdn_grid -name tables -macro -cells fakeram7_64x28 -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid tables -layer M5 -width $m5_width -spacing $m5_spacing -pitch $buffer_m5_pitch -offset $buffer_m5_offset
+add_pdn_stripe -grid tables -layer M6 -width $m6_width -spacing $m6_spacing -pitch $table_m6_pitch -offset $table_m6_offset
 add_pdn_connect -grid tables -layers {M4 M5}
+add_pdn_connect -grid tables -layers {M5 M6}
+add_pdn_connect -grid tables -layers {M6 M7} -cut_pitch $m7_cut_pitch
 
 pdngen
 

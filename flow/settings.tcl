@@ -84,6 +84,8 @@ set m5_pitch 5.4
 set m5_offset 0.3
 set buffer_m5_pitch 1.44
 set buffer_m5_offset 0.36
+set table_m6_pitch 2.88
+set table_m6_offset 0.9
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 10.8
