@@ -25,7 +25,17 @@ foreach inst [$block getInsts] {
 # The routed wires stay where no cell changes. Hold is repaired to its limit
 # alone here, because the parasitics are the extracted ones.
 global_route -start_incremental
+
+# The test inputs are held by case analysis in the functional mode, so the
+# timer gives their nets no slew and the earlier repairs passed them by. The
+# sign-off's slew check of the layout of commit 6b67f39 found test_mode's
+# repair inverter driving 265 um of wire (0.69 ns at the slow corner). Their
+# case analysis is lifted for the slew and load repair, and set again after.
+set test_ports [get_ports {test_mode scan_en}]
+unset_case_analysis $test_ports
 repair_design
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 detailed_placement
