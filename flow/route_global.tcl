@@ -10,8 +10,8 @@ close_macro_pin_sides
 
 # Capacity
 # The same share of every layer is held back as in the congestion estimate
-# of the placement stage. The route must end without overflow, so a failing
-# route stops the flow here.
+# of the placement stage. Overflow left against that share is reported, and
+# the detailed router, which has the full tracks, must end without a marker.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set congestion_report $route_dir/route_global.congestion.rpt
 with_output_to_variable route_log {
