@@ -417,6 +417,23 @@ alignment, credit and link restart protocol is model-checked in Murphi (see
 PAITA-CRU protocol models). The clock controllers have a testbench of their
 own (``tb/occ_tb.sv``). The project's own checks cover the four-state reset,
 the SLVT share, the scan shift through every chain, the floorplan and scan
-rules of the placed layout, and the clock trees' insertion delay and skew in
-every mode and corner.
+rules of the placed layout, the clock trees' insertion delay and skew in
+every mode at the slow and fast corners, and the down-path latency in tree
+cycles.
 
+RTL freeze
+----------
+
+The RTL is frozen at the content it has had since commit 78dc11f: the files
+under ``rtl/`` and ``macros/`` and the design description ``design.json``.
+The freeze follows the first full pass (RTL to GDS, the whole sign-off
+run and the project's own checks on the routed layout). No report or test of that pass called for an RTL change:
+
+- The gate-level simulation of the routed netlist failed at power-up, one
+  edge before the link outputs are defined. The bench judged them too early,
+  and the bench was changed (see runs, First sign-off run on a routed layout).
+- The static drop at the route tables was over 3%. The supply grid was
+  changed.
+
+After the freeze, an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.

@@ -4,3 +4,5 @@ down_credits,2026-12-23,22f9425,bench workload,,,,,,,down_credits.rst
 placement_415c292,2026-12-23,415c292,detailed placement,44.3,0,,0,,23748,placement_415c292.rst
 placement_d63fb3e,2026-12-23,d63fb3e,detailed placement,29.0,0,,0,,21095,placement_d63fb3e.rst
 route_415c292,2026-12-23,415c292,final (routed),9.8,0,8.5,0,0,,route_415c292.rst
+route_6b67f39,2026-12-23,6b67f39,sign-off (routed),18.5,0,8.4,15,0,22563,route_6b67f39.rst
+signoff_2871fc3,2026-12-23,2871fc3,sign-off (routed; stopped before its verdict),16.5,0,8.2,2,0,,signoff_2871fc3.rst

@@ -1,0 +1,278 @@
+Integration notes
+=================
+
+The CRU goes to chip integration as one hard block, ``cru``, placed and
+routed on M1 to M7 in the ASAP7 kit. Every link and stream port is
+registered at its pin, and both clock controllers are inside the block, so
+the top brings its clocks, resets, the tester's signals and the wires to the
+link layer and the cores. ``make handoff`` builds the views below from the
+routed database into ``build/handoff/``, then reads the timing views back and
+times them against the routed block before it finishes.
+
+The figures in these notes come from the views that ``make handoff`` built
+from the routed database of commit 6b67f39 (run record "Route and sign-off of
+commit 6b67f39"), except where a section names another layout. The block is
+not signed off: the run record gives the open items.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``cru.gds``
+     - Layout with the kit's cells merged in
+   * - ``cru.lef``
+     - Abstract with the outline, pins and blockages
+   * - ``cru.v``
+     - Routed netlist without tap and filler cells
+   * - ``cru_slow.lib``, ``cru_typical.lib``, ``cru_fast.lib``
+     - Timing model of the functional mode at each corner
+   * - ``cru_slow.spef``, ``cru_typical.spef``, ``cru_fast.spef``
+     - Parasitics of the routed block, extracted in the session that wrote the same corner's model
+   * - ``cru_func.sdc``, ``cru_shift.sdc``, ``cru_capture.sdc``
+     - Constraints of the three modes as timed on this layout
+   * - ``cru.pins.rpt``
+     - Signal pins by edge, layer and group
+   * - ``cru_slow.clocks.rpt`` and the other corners'
+     - Insertion delay of each clock
+   * - ``check.pass``
+     - Result of the read-back check
+
+The kit has no layout for the two memory macros (``fakeregfile_128x64`` and
+``fakeram7_64x28``), so they are empty cells in ``cru.gds``. The GDS is not
+complete until the top merges layouts for them, and no DRC or LVS has been
+run on it.
+
+Each timing view is written in a session that has only its own corner's
+libraries loaded. With several corners in one session, the fast view would
+take the slow corner's clock-to-output and hide hold misses at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Cell libraries
+     - Supply
+     - Temperature
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+
+The kit has one set of extraction rules, so the three SPEF files carry the
+same parasitics.
+
+Outline, pins and power
+-----------------------
+
+The routed block is 168.534 by 269.73 um. In the abstract every layer up to
+M7 is blocked over the whole outline, because the block routes signals on M2
+to M7 everywhere. The top crosses the block on M8 and M9 and reaches the
+pins from outside the edge. The pins are 24 nm wide and 84 nm deep, on the
+die edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Pins
+   * - west
+     - M4
+     - ``link0_*`` to ``link2_*``, link 0 at the north
+     - 420
+   * - east
+     - M4
+     - ``link3_*`` to ``link5_*``, link 3 at the north
+     - 420
+   * - south
+     - M5
+     - ``axis_in_*``, ``axis_out_*``, ``clk_noc``, ``rst_noc_n``
+     - 136
+   * - north
+     - M5
+     - ``clk_tree``, ``clk_reg``, ``scan_clk``, ``rst_tree_n``, ``rst_reg_n``, ``reg_*``, ``test_mode``, ``scan_en``, ``scan_in[95:0]``, ``scan_out[95:0]``, ``occ_tree_pulses[2:0]``, ``occ_noc_pulses[2:0]``
+     - 280
+
+Each link has 70 receive pins and 70 transmit pins. The span of each group along
+its edge is given in Floorplan, under Pins.
+
+The supply pins are the grid's vertical M7 straps, 0.544 um wide on a
+10.8 um pitch: 16 ``VDD`` straps and 16 ``VSS`` straps, each running from
+1.071 to 268.659 um. The top feeds them from M8. The block's grid is sized
+for a static drop of 18.9 mV, 3% of the 0.63 V slow supply. A drop in the
+top's grid adds to the block's own, so the chip's share of that budget must
+be agreed between the two levels. The sign-off command's static drop of the
+block alone, fed over these straps, is in the run record.
+
+Clocks
+------
+
+Each clock enters at its own pin and reaches its domain through a
+glitch-free mux at the root of its tree (controller A for ``clk_tree``,
+controller B for ``clk_noc``, the register-port mux for ``clk_reg``). In
+functional mode ``scan_clk`` still clocks the select flip-flops on the test
+side of the muxes, so it is timed as part of ``clk_reg``, which has the same
+10 ns period. The insertion below is the arrival at the domain's rising
+flip-flops, counted from the clock pin with the clock ideal there, in
+functional mode with the 5% derates. Each corner gives the earliest, the
+mean and the latest arrival. The earliest sinks are the controllers' own
+flip-flops beside the pins, ahead of the muxes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Slow (ps)
+     - Typical (ps)
+     - Fast (ps)
+   * - ``clk_tree``
+     - 32,490
+     - 19.8, 247.5, 280.9
+     - 15.5, 192.8, 219.5
+     - 13.1, 164.3, 187.7
+   * - ``clk_noc``
+     - 686
+     - 19.5, 120.0, 135.7
+     - 15.3, 92.4, 104.3
+     - 12.8, 77.7, 88.0
+   * - ``clk_reg``
+     - 115
+     - 104.3, 113.3, 123.3
+     - 79.3, 86.0, 93.9
+     - 65.3, 70.9, 77.6
+
+The port budgets of the specification count from the mean arrival of the
+port's clock at the block's registers. For the link ports to keep their
+612 ps, the link layer's registers must be clocked at that mean, 247.5 ps
+after the ``clk_tree`` pin at the slow corner. The timing views also give
+minimum and maximum clock tree path arcs on every clock pin, which a top's
+clock tree builder can balance against.
+
+Timing model
+------------
+
+The views are written from ``constraints/model.sdc``, which holds the
+functional clocks, the mode's case analysis (``test_mode`` and ``scan_en``
+low) and the block's derates, and nothing else. It sets no driving cell, load
+or port budget, because the model writer counts a clock pin's driving cell
+into every arc, and the top brings its own drivers, loads and budgets.
+
+The model writer counts the derates into the port checks (setup and hold
+arcs) but not into the clock-to-output arcs. The top must derate the
+model's delay arcs by 5%, as it does any cell, and must not derate its check
+arcs again.
+
+The views cover the functional mode only. ``test_mode``, ``scan_en`` and the
+pulse counts have no arcs there, and the ``scan_in`` pins keep setup and hold
+arcs through the scan flip-flops' SI pins, which functional mode never uses.
+Shift and capture at the top are timed flat, from ``cru.v``, a SPEF file and
+the mode's constraints.
+
+The read-back check puts each view alone in a small top and times a link
+input (``link0_rx_data[0]``) and a link output (``link0_tx_data[0]``)
+through it, with ``clk_tree`` ideal at the block's pin, no budget, no
+uncertainty and the top's 5% derate. The same paths are timed in the routed
+block, with the SPEF of the same session, when the view is written. A view
+fails when a figure differs by more than 5 ps or the clock-to-output does not
+fall from slow to typical to fast. The check passed on this layout, with
+each cell giving the model's figure and then the routed block's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Late clock-to-output (ps)
+     - Early clock-to-output (ps)
+     - Input setup slack (ps)
+     - Input hold slack (ps)
+   * - slow
+     - 405.17, 404.66
+     - 344.89, 344.94
+     - 971.86, 971.85
+     - -118.72, -118.72
+   * - typical
+     - 300.96, 300.73
+     - 258.49, 258.54
+     - 993.48, 993.48
+     - -113.78, -113.78
+   * - fast
+     - 245.35, 244.98
+     - 211.01, 211.01
+     - 999.63, 999.63
+     - -112.62, -112.62
+
+The hold slack is negative only in this probe, because its input changes at
+the ``clk_tree`` pin, some 250 to 280 ps before the input register's clock. The
+real budget counts from the mean arrival. ``make check-handoff-fault`` swaps
+the slow and fast views and requires the check to fail. It does, with all
+eight figures of the two views and their order at fault.
+
+Constraints
+-----------
+
+The project's mode constraints are Tcl. They measure the routed trees to
+place each port budget at the register nearest its clock's mean arrival, and
+they use a helper of the sign-off installation to do it. The hand-off files
+are written out of them as plain SDC, from a session with the routed
+database, its SPEF and both corners, so they need nothing outside the files
+themselves. Each budget is tied to a reference register of this netlist, so
+the files belong to ``cru.v`` and its SPEF. They keep the block's boundary
+assumption (a BUFx4 driving every input and 8 fF on every output), which a
+top replaces with its real drivers and loads. The reason for each exception
+is in the project's constraints.
+
+The three files were read back once, on the layout of commit 415c292, into a
+new session with that routed database and its SPEF. No line failed to match,
+and the worst setup and hold slack of every clock in the functional and
+capture modes, and hold in shift, equalled the final stage's own figures at
+both corners. Shift setup came out at +5,399.9 ps against the final stage's
++4,662.9 ps. That read-back is not part of ``make handoff`` and was not
+repeated on the current layout.
+The flow frees ``scan_en`` in shift, because the timer passes no rising edge
+through a clock gate whose enable is held at 1. ``cru_shift.sdc`` holds it
+at 1 as the mode does, so a timer of that kind leaves the tree and stream
+domains unclocked in shift.
+
+Resets and test
+---------------
+
+The three resets are asynchronous, active low and released through a
+synchronizer in each domain. What each clears, and what a port does while
+its logic is in reset, is given in PAITA-CRU interface, under Resets. The
+minimum reset lengths are in PAITA-CRU plan, under Resets. The test ports
+and the tester's rules for ``test_mode``, ``scan_en``, ``scan_clk`` and the
+pulse counts are in PAITA-CRU interface, under Test ports, and in Clocking,
+resets and the two-clock buffers, under Tester protocol.
+
+Estimates
+---------
+
+The macros have one typical Liberty view, which every corner uses under a
+10% derate. The port arcs of the views pass through no macro, because every
+port is registered at its pin, but the minimum-period arcs and every
+internal path through a link buffer, a stream buffer or a route table rest
+on that view. At the slow and fast corners they are estimates, as is every
+slack of the routed block.
+
+Building the views
+------------------
+
+``make handoff check-handoff-fault`` took 3 minutes on 4 threads on the
+layout of commit 6b67f39, beside a sign-off run. On the layout of commit
+415c292 the abstract and constraints session took 112 seconds and up to
+7.8 GB, most of it in reading the three mode constraints, and each corner's
+session took about 13 seconds and 1.5 GB. The sessions run one at a time.
