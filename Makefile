@@ -17,6 +17,7 @@ CONSTRAINT_FILES := $(sort $(filter-out constraints/model.sdc,$(wildcard constra
 
 # Kit views
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(KIT)/lib/NLDM
 VT_FLAVOURS := RVT LVT SLVT
