@@ -41,7 +41,7 @@ $(PLACE_DIR)/%.odb:
 	rm -f $@
 	$(call run_stage,$*)
 
-$(PLACE_DIR)/place_detail.def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/place_detail.odb
+$(PLACE_DIR)/place_detail.def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/place_detail.odb ;
 
 # Floorplan and scan rules on the placed design
 $(PLACE_DIR)/check_floorplan.pass: $(PLACE_DIR)/place_detail.odb scripts/check_floorplan.tcl flow/settings.tcl
@@ -124,7 +124,9 @@ $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/final.sha256
 	rm -f $@
 	$(call run_route_stage,final)
 
-$(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).spef: $(ROUTE_DIR)/$(TOP).odb
+# Files that a stage writes beside its database get an empty recipe. Without
+# one, make keeps their old dates and leaves the GDS and checks stale.
+$(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).v $(ROUTE_DIR)/$(TOP).spef: $(ROUTE_DIR)/$(TOP).odb ;
 
 # The routed layout picture
 $(ROUTE_DIR)/$(TOP).png: $(ROUTE_DIR)/$(TOP).def flow/picture.tcl

@@ -42,7 +42,7 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/abstract.sha256
 	rm -f $@
 	$(call run_handoff,handoff_abstract,,abstract)
 
-$(HANDOFF_DIR)/$(TOP).pins.rpt $(addprefix $(HANDOFF_DIR)/$(TOP)_,$(addsuffix .sdc,$(HANDOFF_MODES))): $(HANDOFF_DIR)/$(TOP).lef
+$(HANDOFF_DIR)/$(TOP).pins.rpt $(addprefix $(HANDOFF_DIR)/$(TOP)_,$(addsuffix .sdc,$(HANDOFF_MODES))): $(HANDOFF_DIR)/$(TOP).lef ;
 
 # Timing model and parasitics, one session a corner
 define corner_rules
@@ -54,7 +54,7 @@ $(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_DIR)/$(1).sha256
 	rm -f $$@
 	$$(call run_handoff,handoff,HANDOFF_CORNER=$(1),$(1))
 
-$(HANDOFF_DIR)/$(TOP)_$(1).spef $(HANDOFF_DIR)/$(TOP)_$(1).figures: $(HANDOFF_DIR)/$(TOP)_$(1).lib
+$(HANDOFF_DIR)/$(TOP)_$(1).spef $(HANDOFF_DIR)/$(TOP)_$(1).figures: $(HANDOFF_DIR)/$(TOP)_$(1).lib ;
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call corner_rules,$(corner))))
 
