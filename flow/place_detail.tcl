@@ -124,5 +124,5 @@ puts $report [join [regexp -all -inline -line {^(?:Net|Worstcase IR drop|Percent
 close $report
 
 # Congestion estimate from a global route of the placed cells
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_adjustments
 global_route -verbose -allow_congestion -congestion_report_file $place_dir/place_detail.congestion.rpt

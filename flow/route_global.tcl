@@ -9,10 +9,10 @@ run_hook route_global
 close_macro_pin_sides
 
 # Capacity
-# The same share of every layer is held back as in the congestion estimate
-# of the placement stage. Overflow left against that share is reported, and
+# The same shares of the layers are held back as in the congestion estimate
+# of the placement stage. Overflow left against those shares is reported, and
 # the detailed router, which has the full tracks, must end without a marker.
-set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_routing_adjustments
 set congestion_report $route_dir/route_global.congestion.rpt
 with_output_to_variable route_log {
   global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose

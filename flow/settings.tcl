@@ -52,6 +52,15 @@ set horizontal_pin_layers {M4 M6}
 set vertical_pin_layers {M5 M7}
 set routing_adjustment 0.25
 
+# Capacity held back from the global router
+# A quarter of each layer is held back for detailed routing. M6 and M7 hold
+# back 20%, because a gcell has 8.9 of their tracks, and a quarter rounds that
+# down to 6, a third of the layer.
+proc set_routing_adjustments {} {
+  set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+  set_global_routing_layer_adjustment M6-M7 0.20
+}
+
 # Floorplan
 set site_name asap7sc7p5t
 set aspect_ratio 1.6
