@@ -69,6 +69,13 @@ module cru_tb;
   logic reg_ack;
   logic [31:0] reg_rdata;
 
+  // Test pins
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [2:0] occ_tree_pulses = 3'd0;
+  logic [2:0] occ_noc_pulses = 3'd0;
+
   initial begin
     for (int i = 0; i < LINKS; i++) begin
       rx_data[i] = '0;
@@ -84,7 +91,7 @@ module cru_tb;
     .clk_tree(clk_tree),
     .clk_noc(clk_noc),
     .clk_reg(clk_reg),
-    .scan_clk(1'b0),
+    .scan_clk(scan_clk),
     .rst_tree_n(rst_tree_n),
     .rst_noc_n(rst_noc_n),
     .rst_reg_n(rst_reg_n),
@@ -174,12 +181,12 @@ module cru_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(1'b0),
-    .scan_en(1'b0),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
     .scan_in('0),
     .scan_out(),
-    .occ_tree_pulses(3'd0),
-    .occ_noc_pulses(3'd0)
+    .occ_tree_pulses(occ_tree_pulses),
+    .occ_noc_pulses(occ_noc_pulses)
   );
 
   // Models
@@ -293,18 +300,47 @@ module cru_tb;
       end
     end
 
-    if (cores_in != null) begin
+    if (cores_in != null && !capture_step) begin
       cores_in.step(noc_judged && axis_in_tready === 1'b1, noc_reset);
       cores_out.step(noc_judged ? axis_out_tvalid : 1'b0, axis_out_tdata, axis_out_tlast, noc_reset || !noc_judged);
     end
   end
 
   always @(negedge clk_noc) begin
-    if (cores_in != null) begin
+    if (capture_step) begin
+      axis_in_tvalid = 1'b0;
+      axis_out_tready = capture_ready;
+    end else if (cores_in != null) begin
       axis_in_tvalid = cores_in.valid;
       axis_in_tdata = cores_in.data;
       axis_in_tlast = cores_in.last;
       axis_out_tready = cores_out.ready;
+    end
+  end
+
+  // Capture of the stream domain
+  // The stream models stand aside, and every change at the stream pins must
+  // come with a rising edge of clk_noc, the clock that the capture pulses
+  // are taken from. Each new ejected word is one pulse.
+  bit capture_step;
+  bit capture_ready;
+  int capture_words;
+  realtime noc_rise;
+
+  always @(posedge clk_noc) begin
+    noc_rise = $realtime;
+  end
+
+  always @(axis_out_tdata or axis_out_tvalid or axis_out_tlast or axis_in_tready) begin
+    if (capture_step && $realtime - noc_rise > 0.05) begin
+      fail($sformatf("stream pins changed %0.3f ns after the last clk_noc rising edge in test mode",
+                     $realtime - noc_rise));
+    end
+  end
+
+  always @(axis_out_tdata) begin
+    if (capture_step) begin
+      capture_words++;
     end
   end
 
@@ -547,6 +583,14 @@ module cru_tb;
     return tag;
   endfunction
 
+  function automatic void send_part(int source, cru_packet part, longint start, int tag);
+    if (source == LOCAL_SOURCE) begin
+      cores_in.push_packet(part, tag, start);
+    end else begin
+      partners[source].push(0, part, start, tag);
+    end
+  endfunction
+
   function automatic int post_random_reduction(int cls, int op, int kind, int length, int skew = 0,
                                                bit specials = 1'b1);
     cru_packet parts[$];
@@ -769,6 +813,7 @@ module cru_tb;
     localparam int PACKETS = 80;
     localparam int WARMUP = 400;
     localparam int WINDOW = 1980;
+    localparam int FULL_RATE_PERCENT = 99;
     cru_packet down;
     int up_words;
     int down_words;
@@ -806,6 +851,10 @@ module cru_tb;
     $display("FIGURE down_mbps %0.1f", down_words * 64.0 * 1000.0 / window_ns);
     $display("workload: %0d up and %0d down words in %0d cycles (%0.3f ns), the parent sent %0d down words",
              up_words, down_words, WINDOW, window_ns, parent_words);
+    if (up_words < WINDOW * FULL_RATE_PERCENT / 100 || down_words < WINDOW * FULL_RATE_PERCENT / 100) begin
+      fail($sformatf("%0d up and %0d down words in %0d cycles, below one word a cycle each way",
+                     up_words, down_words, WINDOW));
+    end
 
     drain(4000, "workload");
     check_credits_home();
@@ -874,10 +923,13 @@ module cru_tb;
   endtask
 
   // Classes with more contributors than leaves
+  localparam int CANCEL = 12;
+
   task automatic test_two_pass();
     localparam int ALL = 7;
     localparam int FIVE = 8;
     localparam int SIX = 9;
+    localparam int CANCEL_WORDS = 26;
 
     bring_up();
     for (int i = 0; i < LINKS; i++) begin
@@ -919,9 +971,81 @@ module cru_tb;
                                   p % 4 == 0 ? TYPE_FP64 : TYPE_SIGNED, random_range(0, 6)));
     end
     drain(6000, "two_pass, classes interleaved");
+
+    // FP64 differences that lose every possible number of leading bits, in each node
+    set_route(CANCEL, make_route(7'b000_1111, 5, 1'b0, 7'b000_1111));
+    for (int node = 0; node < 3; node++) begin
+      for (int distance = 0; distance < 2; distance++) begin
+        for (int half = 0; half < 2; half++) begin
+          post_cancellation(node, distance, half * CANCEL_WORDS, CANCEL_WORDS);
+        end
+      end
+    end
+    drain(6000, "two_pass, cancellation");
     check_credits_home();
     check_counters();
   endtask
+
+  // Two operands at most one exponent apart whose difference has its leading
+  // one at fraction bit `position`. The difference is exact.
+  function automatic void cancelling_pair(int position, int distance, output logic [63:0] larger,
+                                          output logic [63:0] smaller);
+    logic [51:0] fraction;
+    fraction = (52'd1 << position) | (52'(random64()) & ((52'd1 << position) - 52'd1));
+    if (distance == 0) begin
+      larger = {1'b0, 11'd1023, fraction};
+      smaller = {1'b0, 11'd1023, 52'd0};
+    end else begin
+      larger = {1'b0, 11'd1024, 52'd0};
+      smaller = {1'b0, 11'd1023, ~(fraction - 52'd1)};
+    end
+    if (chance(50)) begin
+      larger[63] = 1'b1;
+      smaller[63] = 1'b1;
+    end
+  endfunction
+
+  // Leaves 0 to 3 carry link 0 to 3. Node 0 is the pair (0,1), node 1 the pair
+  // (2,3) and node 2 the next level, whose operands are leaves 0 and 2 when
+  // leaves 1 and 3 hold -0.
+  function automatic void post_cancellation(int node, int distance, int first, int count);
+    localparam logic [63:0] MINUS_ZERO = 64'h8000_0000_0000_0000;
+    cru_packet parts[$];
+    logic [63:0] larger;
+    logic [63:0] smaller;
+    logic [63:0] leaf [4];
+    cru_packet part;
+    for (int i = 0; i < 4; i++) begin
+      part = new();
+      part.add(make_header(CANCEL, OP_SUM, TYPE_FP64, count));
+      parts.push_back(part);
+    end
+    for (int k = 0; k < count; k++) begin
+      cancelling_pair(first + k, distance, larger, smaller);
+      smaller[63] = ~smaller[63];
+      for (int i = 0; i < 4; i++) begin
+        leaf[i] = MINUS_ZERO;
+      end
+      case (node)
+        0: begin
+          leaf[0] = larger;
+          leaf[1] = smaller;
+        end
+        1: begin
+          leaf[2] = larger;
+          leaf[3] = smaller;
+        end
+        default: begin
+          leaf[0] = larger;
+          leaf[2] = smaller;
+        end
+      endcase
+      for (int i = 0; i < 4; i++) begin
+        parts[i].add(leaf[i]);
+      end
+    end
+    void'(post_reduction(CANCEL, parts, 10));
+  endfunction
 
   // Malformed and unrouted packets, which never stall the block
   task automatic test_errors();
@@ -929,7 +1053,12 @@ module cru_tb;
     localparam int LOCAL = 11;
     localparam int UNROUTED = 12;
     localparam int SINGLE = 13;
+    localparam int WAITING = 14;
+    localparam int BEHIND = 15;
     localparam int PARENT = 3;
+    int partner;
+    int result_link;
+    bit malformed;
     cru_packet a;
     cru_packet b;
     cru_packet parts[$];
@@ -1053,6 +1182,27 @@ module cru_tb;
       void'(post_down(PARENT, make_part(PAIR, OP_SUM, TYPE_UNSIGNED, random_range(0, 32))));
     end
     drain(6000, "errors, traffic after");
+
+    // A malformed packet arrives behind a head that waits for its partner,
+    // on every source in turn
+    for (int source = 0; source < SOURCES; source++) begin
+      partner = (source + 3) % SOURCES;
+      result_link = 0;
+      while (result_link == source || result_link == partner) result_link++;
+      set_route(WAITING, make_route(7'(1 << source) | 7'(1 << partner), result_link, 1'b0, 7'b000_0000));
+      set_route(BEHIND, make_route(7'(1 << source), result_link, 1'b0, 7'b000_0000));
+      for (int variant = 0; variant < 2; variant++) begin
+        a = make_part(WAITING, OP_SUM, TYPE_UNSIGNED, 6);
+        b = make_part(WAITING, OP_SUM, TYPE_UNSIGNED, 6);
+        tag = next_tag++;
+        expect_result(WAITING, reduce(source < partner ? '{a, b} : '{b, a}, leaves, malformed), tag);
+        send_part(source, a, tree_cycle, tag);
+        void'(post_reduction(BEHIND, '{variant == 0 ? make_part(BEHIND, 6, TYPE_UNSIGNED, 2)
+                                                   : make_part(BEHIND, OP_SUM, 3, 2)}, 0));
+        send_part(partner, b, tree_cycle + 120, tag);
+        drain(2000, "errors, malformed packet behind a waiting head");
+      end
+    end
     check_credits_home();
     check_counters();
   endtask
@@ -1080,6 +1230,7 @@ module cru_tb;
     localparam int CORE_SECOND = 31;
     localparam int BEHIND = 40;
     localparam int STALLED = 41;
+    localparam int PAUSED = 42;
     localparam int WAIT = 150;
     cru_packet a;
     cru_packet b;
@@ -1211,6 +1362,29 @@ module cru_tb;
       partners[2].current[0].released = 1'b1;
     end
     drain(2000, "flush while another class is still arriving");
+
+    // link 0 stops in mid-packet after its partner has sent every word
+    set_route(PAUSED, make_route(7'b000_0011, 4, 1'b0, 7'b000_0011));
+    for (int pause = 1; pause <= 5; pause += 2) begin
+      a = make_part(PAUSED, OP_XOR, TYPE_UNSIGNED, 20);
+      b = make_part(PAUSED, OP_XOR, TYPE_UNSIGNED, 20);
+      tag = next_tag++;
+      expect_result(PAUSED, reduce('{a, b}, leaves, malformed), tag);
+      partners[1].push(0, b, tree_cycle, tag);
+      partners[0].push(0, a, tree_cycle, tag, pause);
+      waited = 0;
+      while (!(partners[0].current[0] != null && partners[0].current[0].sent == pause) && waited < 500) begin
+        @(posedge clk_tree);
+        waited++;
+      end
+      tree_cycles(60);
+      if (partners[0].current[0] != null) begin
+        partners[0].current[0].released = 1'b1;
+      end else begin
+        fail("link 0's packet did not reach its pause");
+      end
+      drain(2000, "link 0 paused in mid-packet");
+    end
     check_status(1'b0, 0, 0, "end");
     check_credits_home();
     check_counters();
@@ -1222,6 +1396,7 @@ module cru_tb;
     localparam int STREAM = 51;
     localparam int ROOTED = 52;
     localparam int FIFO_CLASS = 53;
+    localparam int STEP_CLASS = 54;
     localparam int PACKETS = 20;
     int posted;
     longint start;
@@ -1279,6 +1454,16 @@ module cru_tb;
     tree_cycles(300);
     partners[0].release_credits(1);
     drain(3000, "down_block, link 2 held");
+
+    // Lone two-word packets, which leave each down FIFO's read pointer at
+    // every entry in turn
+    for (int link = 0; link < LINKS; link++) begin
+      set_route(STEP_CLASS + link, make_route(7'b000_0000, link, 1'b0, 7'(1 << ((link + 1) % LINKS))));
+      for (int p = 0; p < DOWN_CREDITS + 3; p++) begin
+        void'(post_down(link, make_part(STEP_CLASS + link, OP_SUM, TYPE_UNSIGNED, 1), p * 16));
+      end
+    end
+    drain((DOWN_CREDITS + 3) * 16 + 2000, "down_block, lone packets");
     check_credits_home();
     check_counters();
   endtask
@@ -1730,6 +1915,86 @@ module cru_tb;
     background = 1'b0;
     drain(4000, "resets");
     check_credits_home();
+    check_counters();
+    capture_stream_domain();
+  endtask
+
+  // Test mode with scan_clk held low, so that no shift edge reaches a
+  // domain, and controller A at 0 pulses. Controller B's pulses move a
+  // waiting ejected packet on by one word each. Pulses may be lost while
+  // the mux first opens its test side, and exactly the programmed number
+  // must arrive after that. The stream reset then restarts the functional
+  // clock, which scan_clk would otherwise have to do.
+  task automatic capture_stream_domain();
+    localparam int CAPTURE = 61;
+    localparam int PULSES [5] = '{4, 3, 1, 0, 2};
+    cru_packet part;
+    int tag;
+    int waited;
+
+    set_route(CAPTURE, make_route(7'b000_0001, 0, 1'b1, 7'b100_0000));
+    part = new();
+    part.add(make_header(CAPTURE, OP_OR, TYPE_UNSIGNED, MAX_LENGTH));
+    for (int k = 0; k < MAX_LENGTH; k++) begin
+      part.add({32'hCA97_0000, 32'(k + 1)});
+    end
+    cores_out.stall_percent = 100;
+    tag = post_reduction(CAPTURE, '{part});
+    waited = 0;
+    while (axis_out_tvalid !== 1'b1 && waited < 500) begin
+      @(posedge clk_tree);
+      waited++;
+    end
+    tree_cycles(100);
+    if (axis_out_tvalid !== 1'b1) begin
+      fail("no ejected packet waits for the capture step");
+    end
+    board.cancel(tag);
+
+    @(negedge clk_noc);
+    capture_step = 1'b1;
+    capture_ready = 1'b0;
+    scan_en = 1'b1;
+    noc_cycles(2);
+    test_mode = 1'b1;
+    noc_cycles(20);
+    capture_ready = 1'b1;
+    noc_cycles(4);
+    for (int i = 0; i < 5; i++) begin
+      occ_noc_pulses = 3'(PULSES[i]);
+      noc_cycles(4);
+      capture_words = 0;
+      @(negedge clk_noc);
+      scan_en = 1'b0;
+      noc_cycles(16);
+      @(negedge clk_noc);
+      scan_en = 1'b1;
+      noc_cycles(4);
+      $display("capture %0d: %0d stream pulses programmed, the ejected packet moved by %0d words",
+               i + 1, PULSES[i], capture_words);
+      if (i == 0 ? capture_words > PULSES[i] : capture_words != PULSES[i]) begin
+        fail($sformatf("capture %0d of %0d stream pulses moved the ejected packet by %0d words",
+                       i + 1, PULSES[i], capture_words));
+      end
+    end
+    occ_noc_pulses = 3'd0;
+    noc_cycles(2);
+    test_mode = 1'b0;
+    capture_ready = 1'b0;
+    noc_cycles(10);
+
+    // The stream outputs are judged as at power-up, since the mux starts
+    // again from its test side
+    @(negedge clk_noc);
+    noc_judged = 1'b0;
+    capture_step = 1'b0;
+    cores_out.stall_percent = 0;
+    pulse_noc_reset(NOC_RESET_CYCLES);
+
+    // every domain works again
+    tree_cycles(100);
+    void'(post_random_reduction(CAPTURE, OP_SUM, TYPE_UNSIGNED, 5));
+    drain(2000, "resets, after test mode");
     check_counters();
   endtask
 
