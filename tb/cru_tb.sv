@@ -1916,6 +1916,11 @@ module cru_tb;
     drain(4000, "resets");
     check_credits_home();
     check_counters();
+  endtask
+
+  // Capture of the stream domain alone, on the RTL
+  task automatic test_capture();
+    bring_up();
     capture_stream_domain();
   endtask
 
@@ -2408,6 +2413,7 @@ module cru_tb;
       "routes": test_routes();
       "restart": test_restart();
       "resets": test_resets();
+      "capture": test_capture();
       "reset_min": test_reset_min();
       "registers": test_registers();
       default: fail($sformatf("no test named %s", test_name));
