@@ -135,13 +135,24 @@ check-scan-shift: $(SCAN_NETLIST) $(SCAN_CHAIN_FILE)
 # four-state simulator: it prints FIGURE down_latency_cycles and fails above
 # the specification's 6 cycles
 LATENCY_DIR := $(BUILD)/checks/down_latency
-LATENCY_SIM = $(SIM) $(RTL_FILES) $(wildcard macros/*.sv) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v model/cru_model.sv tb/cru_tb_pkg.sv tb/cru_tb.sv --top cru_tb --seed 1 +test=routes +seed=1
+BENCH_SIM = $(SIM) $(RTL_FILES) $(wildcard macros/*.sv) -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v model/cru_model.sv tb/cru_tb_pkg.sv tb/cru_tb.sv --top cru_tb --seed 1
+LATENCY_SIM = $(BENCH_SIM) +test=routes +seed=1
 
 check-down-latency:
 	@mkdir -p $(LATENCY_DIR)
 	$(LATENCY_SIM) > $(LATENCY_DIR)/routes.log 2>&1 || { tail -5 $(LATENCY_DIR)/routes.log >&2; exit 1; }
 	tail -1 $(LATENCY_DIR)/routes.log | grep -qx 'BENCH PASS'
 	grep '^FIGURE down_latency_cycles' $(LATENCY_DIR)/routes.log
+
+# The bench's capture run, which holds on the RTL alone, so the sign-off
+# configuration does not list it
+CAPTURE_DIR := $(BUILD)/checks/capture
+
+.PHONY: bench-capture
+bench-capture:
+	@mkdir -p $(CAPTURE_DIR)
+	$(BENCH_SIM) +test=capture +seed=1 > $(CAPTURE_DIR)/capture.log 2>&1 || { tail -5 $(CAPTURE_DIR)/capture.log >&2; exit 1; }
+	grep '^BENCH' $(CAPTURE_DIR)/capture.log | tail -1 | grep -qx 'BENCH PASS'
 
 # Each check on its hand-made inputs, which must make it fail
 check-cases: check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault check-down-latency-fault
@@ -206,7 +217,7 @@ signoff-early: $(PLACE_DIR)/place_detail.def
 	$(SIGNOFF) --early $(PLACE_DIR)/place_detail.def --out $(BUILD)/signoff/early
 
 # The README's test command
-test: signoff-bench occ-tb check-reset-x check-cases place check-floorplan-fault equiv-placed signoff-early check-vt-share check-scan-shift
+test: signoff-bench bench-capture occ-tb check-reset-x check-cases place check-floorplan-fault equiv-placed signoff-early check-vt-share check-scan-shift
 	@echo "test: every step passed"
 
 # The whole sign-off, from a clean checkout to GDS, and the own checks that
