@@ -10,9 +10,9 @@ routed database into ``build/handoff/``, then reads the timing views back and
 times them against the routed block before it finishes.
 
 The figures in these notes come from the views that ``make handoff`` built
-from the routed database of commit 6b67f39 (run record "Route and sign-off of
-commit 6b67f39"), except where a section names another layout. The block is
-not signed off: the run record gives the open items.
+from the routed database of commit c40fc80 (run record "Route and sign-off of
+commit c40fc80"), except where a section names another layout. The run
+record gives the sign-off verdict and the open items.
 
 Views
 -----
@@ -141,23 +141,23 @@ flip-flops beside the pins, ahead of the muxes.
      - Fast (ps)
    * - ``clk_tree``
      - 32,490
-     - 19.8, 247.5, 280.9
-     - 15.5, 192.8, 219.5
-     - 13.1, 164.3, 187.7
+     - 19.9, 247.9, 281.6
+     - 15.5, 193.1, 220.0
+     - 13.1, 164.6, 188.2
    * - ``clk_noc``
      - 686
-     - 19.5, 120.0, 135.7
-     - 15.3, 92.4, 104.3
-     - 12.8, 77.7, 88.0
+     - 19.6, 119.9, 135.4
+     - 15.3, 92.3, 104.1
+     - 12.8, 77.7, 87.8
    * - ``clk_reg``
      - 115
-     - 104.3, 113.3, 123.3
-     - 79.3, 86.0, 93.9
-     - 65.3, 70.9, 77.6
+     - 102.8, 111.8, 121.7
+     - 78.2, 84.9, 92.7
+     - 64.5, 70.1, 76.8
 
 The port budgets of the specification count from the mean arrival of the
 port's clock at the block's registers. For the link ports to keep their
-612 ps, the link layer's registers must be clocked at that mean, 247.5 ps
+612 ps, the link layer's registers must be clocked at that mean, 247.9 ps
 after the ``clk_tree`` pin at the slow corner. The timing views also give
 minimum and maximum clock tree path arcs on every clock pin, which a top's
 clock tree builder can balance against.
@@ -200,20 +200,20 @@ each cell giving the model's figure and then the routed block's:
      - Input setup slack (ps)
      - Input hold slack (ps)
    * - slow
-     - 405.17, 404.66
-     - 344.89, 344.94
-     - 971.86, 971.85
-     - -118.72, -118.72
+     - 405.92, 405.39
+     - 345.70, 345.76
+     - 988.05, 988.05
+     - -132.83, -132.83
    * - typical
-     - 300.96, 300.73
-     - 258.49, 258.54
-     - 993.48, 993.48
-     - -113.78, -113.78
+     - 301.48, 301.24
+     - 258.93, 259.00
+     - 1004.42, 1004.42
+     - -122.58, -122.58
    * - fast
-     - 245.35, 244.98
-     - 211.01, 211.01
-     - 999.63, 999.63
-     - -112.62, -112.62
+     - 245.67, 245.30
+     - 211.33, 211.33
+     - 1007.43, 1007.43
+     - -119.54, -119.54
 
 The hold slack is negative only in this probe, because its input changes at
 the ``clk_tree`` pin, some 250 to 280 ps before the input register's clock. The
@@ -272,7 +272,7 @@ Building the views
 ------------------
 
 ``make handoff check-handoff-fault`` took 3 minutes on 4 threads on the
-layout of commit 6b67f39, beside a sign-off run. On the layout of commit
+layout of commit c40fc80, beside a sign-off run. On the layout of commit
 415c292 the abstract and constraints session took 112 seconds and up to
 7.8 GB, most of it in reading the three mode constraints, and each corner's
 session took about 13 seconds and 1.5 GB. The sessions run one at a time.
