@@ -14,6 +14,18 @@ are those of the first synthesis.
 Outline
 -------
 
+Since the RTL freeze the outline is fixed: it is the block's contract with
+the top, and the sign-off limits hold its area as a goal (at most
+45,460 um2). The die is 168.534 by 269.730 um (aspect 1.6004, 45,459.7 um2),
+the core 3,081 sites by 991 rows (166.374 by 267.570 um) with its origin at
+1.08 um in both directions. The flow settings hold these figures, and the
+floorplan stage stops if core and margin do not fill the die. The floorplan
+check measures the utilization that the synthesized netlist, the scan swap
+and the macros give in this core (0.530 within 0.005), so that a change of
+synthesis shows there and not as a moved outline, and it fails on a die that
+is not the fixed outline.
+
+The figures are those that the derivation below gave for the frozen RTL.
 The core is sized so that the synthesized cells, the growth of the scan swap
 and the macros fill 53% of it. The scan swap replaces each plain flip-flop
 with its mux-D twin, which is 0.27 um wider (DFFHQNx1 is 1.080 um and SDFHx1

@@ -1,4 +1,4 @@
-# Die and rows from the synthesized area
+# Die and rows at the fixed outline
 source flow/settings.tcl
 
 read_lef $tech_lef
@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
   incr swap_count
 }
 
-# Core at the target utilization, die at the aspect ratio
+# Fixed outline (settings): the core fills the die inside the margin
 foreach lib [$db getLibs] {
   if {[$lib findSite $site_name] ne "NULL"} {
     set site [$lib findSite $site_name]
@@ -47,31 +47,13 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / 1e3}]
 set row_height [expr {[$site getHeight] / 1e3}]
 set fixed_area [expr {$cell_area + $swap_growth + $macro_area}]
-set core_target [expr {$fixed_area / $target_utilization}]
-
-# With the die at the aspect ratio, the core is as tall as the aspect times
-# its width plus twice the margin times the aspect less one. The search near
-# that width keeps the rows within 0.2% of the aspect and the utilization
-# nearest the target.
-set width_estimate [expr {(-2 * $core_margin * ($aspect_ratio - 1) \
-  + sqrt(pow(2 * $core_margin * ($aspect_ratio - 1), 2) + 4 * $aspect_ratio * $core_target)) / (2 * $aspect_ratio)}]
-set best_error 1e9
-for {set sites [expr {int($width_estimate / $site_width) - 20}]} {$sites <= int($width_estimate / $site_width) + 20} {incr sites} {
-  set width [expr {$sites * $site_width}]
-  set rows [expr {round(($aspect_ratio * ($width + 2 * $core_margin) - 2 * $core_margin) / $row_height)}]
-  set height [expr {$rows * $row_height}]
-  set aspect_error [expr {abs(($height + 2 * $core_margin) / ($width + 2 * $core_margin) / $aspect_ratio - 1)}]
-  set utilization_error [expr {abs($fixed_area / ($width * $height) - $target_utilization)}]
-  if {$aspect_error < 0.002 && $utilization_error < $best_error} {
-    set best_error $utilization_error
-    set core_sites $sites
-    set core_rows $rows
-  }
-}
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6
+    || abs($core_height + 2 * $core_margin - $die_height) > 1e-6} {
+  error [format "Floorplan: core %.3f x %.3f um and margin %.3f um do not fill the die %.3f x %.3f um" \
+    $core_width $core_height $core_margin $die_width $die_height]
+}
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -62,7 +62,7 @@ check-floorplan-fault: $(PLACE_DIR)/place_detail.odb
 	if SYNTH_NETLIST=$(SYNTH_NETLIST) PLACE_DIR=$(PLACE_DIR) USE_SLVT=$(USE_SLVT) CHECK_DEF=$(PLACE_DIR)/fault/faults.def \
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(PLACE_DIR)/fault/check.log 2>&1; then \
 	  echo "check_floorplan passed a placement with planted faults" >&2; exit 1; fi
-	for rule in orientation keep-out pins chains; do \
+	for rule in outline orientation keep-out pins chains; do \
 	  grep -q "^FAIL $$rule" $(PLACE_DIR)/fault/check.log \
 	    || { echo "check_floorplan missed the planted $$rule fault" >&2; exit 1; }; \
 	done

@@ -35,6 +35,9 @@ set row_height [[$row getSite] getHeight]
 set aspect [expr {double([$die dy]) / [$die dx]}]
 report outline [expr {abs($aspect / $aspect_ratio - 1) <= 0.002}] \
   [format "die %.3f x %.3f um, height over width %.4f, target %.2f" [um [$die dx]] [um [$die dy]] $aspect $aspect_ratio]
+report outline [expr {[$die xMin] == 0 && [$die yMin] == 0
+  && abs([um [$die dx]] - $die_width) < 1e-6 && abs([um [$die dy]] - $die_height) < 1e-6}] \
+  [format "die %.3f x %.3f um, fixed outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $die_width $die_height]
 set on_grid [expr {[$core xMin] % $site_width == 0 && [$core yMin] % $row_height == 0
   && [$core dx] % $site_width == 0 && [$core dy] % $row_height == 0}]
 report outline $on_grid [format "core at %.3f %.3f, %.3f x %.3f um, on the %.3f x %.3f um site grid" \

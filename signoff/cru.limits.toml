@@ -78,3 +78,9 @@ min = 68000
 [[goal]]
 figure = "bench_down_mbps"
 min = 68000
+
+# Outline at the specification's 53% utilization, fixed at RTL freeze
+# (168.534 by 269.730 um, 1.6:1 tall)
+[[goal]]
+figure = "die_area_um2"
+max = 45460

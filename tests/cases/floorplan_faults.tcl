@@ -61,4 +61,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The die one site wider than the fixed outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 54}] [$die yMax]]
+puts "Fault: die one site wider than the outline"
+
 write_def $fault_dir/faults.def
