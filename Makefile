@@ -232,6 +232,7 @@ signoff: $(ROUTE_DIR)/$(TOP).gds
 	status=0; \
 	scripts/listed.sh floorplan $(MAKE) check-floorplan check-floorplan-fault || status=1; \
 	scripts/listed.sh clock_tree $(MAKE) check-clock-tree check-clock-tree-fault || status=1; \
+	scripts/listed.sh scan_enable $(MAKE) check-scan-enable check-scan-enable-fault || status=1; \
 	scripts/listed.sh scan_shift $(MAKE) check-scan-shift $(FINAL_CHECKS) || status=1; \
 	scripts/listed.sh reset_x $(MAKE) check-reset-x check-reset-x-netlist $(FINAL_CHECKS) || status=1; \
 	scripts/listed.sh vt_share $(MAKE) check-vt-share $(FINAL_CHECKS) || status=1; \

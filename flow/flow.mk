@@ -163,3 +163,22 @@ check-clock-tree-fault: $(ROUTE_DIR)/$(TOP).def $(ROUTE_DIR)/$(TOP).spef
 	grep -q '^FAIL .*insertion' $(ROUTE_DIR)/check_clock_tree_fault.log
 	grep -q '^FAIL .*skew' $(ROUTE_DIR)/check_clock_tree_fault.log
 	grep -q '^CHECK clock_tree FAIL' $(ROUTE_DIR)/check_clock_tree_fault.log
+
+# Spread of scan_en against the capture window, and its fault case with a
+# window shorter than the layout's spread
+.PHONY: check-scan-enable check-scan-enable-fault
+SCAN_ENABLE_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef flow/report_scan_enable.tcl flow/settings.tcl
+
+$(ROUTE_DIR)/scan_enable.pass: $(SCAN_ENABLE_INPUTS) constraints/derates.tcl constraints/boundary.tcl
+	rm -f $@
+	ROUTE_DIR=$(ROUTE_DIR) USE_SLVT=$(USE_SLVT) $(PNR) flow/report_scan_enable.tcl > $(ROUTE_DIR)/scan_enable.log 2>&1 \
+	  || { grep -E '^(FAIL|Error|scan enable)' $(ROUTE_DIR)/scan_enable.log >&2; exit 1; }
+	grep -E '^(PASS|scan enable)' $(ROUTE_DIR)/scan_enable.log > $@
+
+check-scan-enable: $(ROUTE_DIR)/scan_enable.pass
+
+check-scan-enable-fault: $(SCAN_ENABLE_INPUTS)
+	if ROUTE_DIR=$(ROUTE_DIR) USE_SLVT=$(USE_SLVT) SCAN_ENABLE_BUDGET=100 SCAN_ENABLE_REPORT=$(ROUTE_DIR)/scan_enable_fault.rpt \
+	  $(PNR) flow/report_scan_enable.tcl > $(ROUTE_DIR)/scan_enable_fault.log 2>&1; then \
+	  echo "report_scan_enable passed a window of 100 ps" >&2; exit 1; fi
+	grep -q '^FAIL scan_en' $(ROUTE_DIR)/scan_enable_fault.log
