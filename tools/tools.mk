@@ -59,6 +59,9 @@ endef
 SIM_NETLIST_OPTIONS := -nospecify
 # A testbench parameter: $(SIM_PARAMETER) NAME=VALUE
 SIM_PARAMETER := -G
+# A random two-state start of every register below a module, with SEED and
+# MODULE filled in by the script that runs it
+SIM_RANDOM_START := --two-state=random:SEED --two-state-module MODULE
 
 # Clock controllers' testbench in the simulator: four-state starts with
 # seeds 1 to 4, random two-state starts of the mux (5, 6) and of the whole
