@@ -10,9 +10,9 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff check-handoff check-handoff-fault
+.PHONY: handoff check-handoff check-handoff-fault occ-netlist
 
-handoff: $(ROUTE_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check.pass
+handoff: $(ROUTE_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check.pass $(HANDOFF_DIR)/occ_netlist.pass
 
 # One session at a time, because the abstract's session alone takes 8 GB
 .NOTPARALLEL: handoff
@@ -86,3 +86,24 @@ check-handoff-fault: $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.l
 	grep -q '^FAIL slow output_max_ps' $(HANDOFF_FAULT_DIR)/check.log
 	grep -q '^FAIL fast clock-to-output' $(HANDOFF_FAULT_DIR)/check.log
 	grep -q '^CHECK handoff FAIL' $(HANDOFF_FAULT_DIR)/check.log
+
+# Clock controllers' testbench on the routed netlist: four runs from an
+# unknown start, one from a random start of every register, and a run with
+# scan_en lowered while scan_clk is high, which must fail
+OCC_NETLIST ?= $(ROUTE_DIR)/$(TOP).v
+OCC_NETLIST_INPUTS := tb/occ_tb.sv scripts/occ_netlist.py scripts/check_scan_shift.py $(wildcard macros/*.sv) $(SIM_TOOL_FILES)
+
+define run_occ_netlist
+	@mkdir -p $(HANDOFF_DIR)
+	@rm -f $(HANDOFF_DIR)/occ_netlist.pass
+	$(CHECK_ENV) SIM_RANDOM_START="$(SIM_RANDOM_START)" python3 scripts/occ_netlist.py $(OCC_NETLIST) \
+	  --out $(HANDOFF_DIR)/occ_netlist > $(HANDOFF_DIR)/occ_netlist.log 2>&1 \
+	  || { grep -E '^(PROBE|RUN|ERROR|CHECK)' $(HANDOFF_DIR)/occ_netlist.log >&2; exit 1; }
+	grep -E '^(PROBE|RUN|CHECK)' $(HANDOFF_DIR)/occ_netlist.log | tee $(HANDOFF_DIR)/occ_netlist.pass
+endef
+
+occ-netlist: $(OCC_NETLIST)
+	$(run_occ_netlist)
+
+$(HANDOFF_DIR)/occ_netlist.pass: $(OCC_NETLIST) $(OCC_NETLIST_INPUTS)
+	$(run_occ_netlist)

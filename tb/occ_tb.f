@@ -1,4 +1,5 @@
 tb/occ_tb.sv
+tb/occ_dut.sv
 rtl/cru_sync.sv
 rtl/cru_clock_gate.sv
 rtl/cru_clock_mux.sv

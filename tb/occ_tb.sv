@@ -32,6 +32,9 @@ module occ_tb;
     KINDS
   } window_kind_t;
 
+  localparam string KIND_NAME [KINDS] = '{"free", "func", "switch to test", "shift", "capture",
+                                          "register capture", "switch to func", "stopped"};
+
   // Tester pins
   logic scan_clk;
   logic test_mode;
@@ -44,32 +47,23 @@ module occ_tb;
   logic clock_in [OUTPUTS];
   wire clk_out [OUTPUTS];
 
-  cru_occ u_occ_tree (
-    .clk_pll(clock_in[0]),
+  // The file list gives occ_dut, either the RTL in tb/occ_dut.sv or a routed
+  // netlist with its controller outputs brought out
+  occ_dut u_dut (
+    .clk_tree(clock_in[0]),
+    .clk_noc(clock_in[1]),
+    .clk_reg(clock_in[2]),
     .scan_clk(scan_clk),
-    .rst_n(rst_n[0]),
+    .rst_tree_n(rst_n[0]),
+    .rst_noc_n(rst_n[1]),
+    .rst_reg_n(rst_n[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .pulses(occ_tree_pulses),
-    .clk_out(clk_out[0])
-  );
-
-  cru_occ u_occ_noc (
-    .clk_pll(clock_in[1]),
-    .scan_clk(scan_clk),
-    .rst_n(rst_n[1]),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .pulses(occ_noc_pulses),
-    .clk_out(clk_out[1])
-  );
-
-  cru_clock_mux u_mux_reg (
-    .clk_func(clock_in[2]),
-    .clk_test(scan_clk),
-    .select_test(test_mode),
-    .rst_n(rst_n[2]),
-    .clk_out(clk_out[2])
+    .occ_tree_pulses(occ_tree_pulses),
+    .occ_noc_pulses(occ_noc_pulses),
+    .clk_tree_root(clk_out[0]),
+    .clk_noc_root(clk_out[1]),
+    .clk_reg_root(clk_out[2])
   );
 
   // Source edge records, written before each clock is driven
@@ -89,6 +83,9 @@ module occ_tb;
   int edges_checked [OUTPUTS];
   real min_high [OUTPUTS][SOURCES];
   real min_low [OUTPUTS][SOURCES];
+  int mode_rises [OUTPUTS][KINDS][SOURCES];
+  real mode_min_high [OUTPUTS][KINDS];
+  real mode_min_low [OUTPUTS][KINDS];
 
   // Window state
   window_kind_t kind [OUTPUTS];
@@ -238,6 +235,12 @@ module occ_tb;
       if (!rising && ratio < min_high[out][source]) begin
         min_high[out][source] = ratio;
       end
+      if (rising && ratio < mode_min_low[out][kind[out]]) begin
+        mode_min_low[out][kind[out]] = ratio;
+      end
+      if (!rising && ratio < mode_min_high[out][kind[out]]) begin
+        mode_min_high[out][kind[out]] = ratio;
+      end
     end
     have_edge[out] = 1'b1;
     edge_time[out] = $realtime;
@@ -250,6 +253,7 @@ module occ_tb;
   // Pulse accounting within the current window
   function automatic void count_rise(int out, int source);
     out_rises[out][source]++;
+    mode_rises[out][kind[out]][source]++;
     case (kind[out])
       SWITCH_TEST: begin
         if (source == SCAN) begin
@@ -552,6 +556,31 @@ module occ_tb;
       if (out < 2) begin
         $display("RESULT %s: first capture pulse %0.1f to %0.1f PLL periods after scan_en falls", OUTPUT_NAME[out],
                  latency_min[out], latency_max[out]);
+        $display("RESULT %s: correct captures of 0, 1, 2, 3 and 4 pulses: %0d %0d %0d %0d %0d", OUTPUT_NAME[out],
+                 captures_done[out][0], captures_done[out][1], captures_done[out][2], captures_done[out][3],
+                 captures_done[out][4]);
+      end
+    end
+
+    // Pulses and narrowest phases by the window in which each edge fell
+    for (int out = 0; out < OUTPUTS; out++) begin
+      for (int k = 0; k < KINDS; k++) begin
+        string high;
+        string low;
+        if (windows_closed[out][k] == 0 && mode_rises[out][k][out] == 0 && mode_rises[out][k][SCAN] == 0) begin
+          continue;
+        end
+        high = "none";
+        low = "none";
+        if (mode_min_high[out][k] < 1.0e8) begin
+          high = $sformatf("%0.1f%%", 100.0 * mode_min_high[out][k]);
+        end
+        if (mode_min_low[out][k] < 1.0e8) begin
+          low = $sformatf("%0.1f%%", 100.0 * mode_min_low[out][k]);
+        end
+        $display("RESULT %s %s: %0d windows, %0d functional and %0d shift pulses, narrowest high %s and low %s",
+                 OUTPUT_NAME[out], KIND_NAME[k], windows_closed[out][k], mode_rises[out][k][out],
+                 mode_rises[out][k][SCAN], high, low);
       end
     end
   endfunction
@@ -610,6 +639,10 @@ module occ_tb;
       for (int s = 0; s < SOURCES; s++) begin
         min_high[out][s] = 2.0;
         min_low[out][s] = 2.0;
+      end
+      for (int k = 0; k < KINDS; k++) begin
+        mode_min_high[out][k] = 1.0e9;
+        mode_min_low[out][k] = 1.0e9;
       end
     end
     fork
