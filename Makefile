@@ -141,7 +141,7 @@ LATENCY_SIM = $(BENCH_SIM) +test=routes +seed=1
 check-down-latency:
 	@mkdir -p $(LATENCY_DIR)
 	$(LATENCY_SIM) > $(LATENCY_DIR)/routes.log 2>&1 || { tail -5 $(LATENCY_DIR)/routes.log >&2; exit 1; }
-	tail -1 $(LATENCY_DIR)/routes.log | grep -qx 'BENCH PASS'
+	grep '^BENCH' $(LATENCY_DIR)/routes.log | tail -1 | grep -qx 'BENCH PASS'
 	grep '^FIGURE down_latency_cycles' $(LATENCY_DIR)/routes.log
 
 # The bench's capture run, which holds on the RTL alone, so the sign-off
@@ -170,8 +170,9 @@ check-vt-share-fault:
 check-down-latency-fault:
 	@mkdir -p $(LATENCY_DIR)
 	$(LATENCY_SIM) +down_latency_bound=5 > $(LATENCY_DIR)/fault.log 2>&1 || true
-	if tail -1 $(LATENCY_DIR)/fault.log | grep -qx 'BENCH PASS'; then \
+	if grep '^BENCH' $(LATENCY_DIR)/fault.log | tail -1 | grep -qx 'BENCH PASS'; then \
 	  echo "the latency check passed a bound of 5 cycles" >&2; exit 1; fi
+	grep '^BENCH' $(LATENCY_DIR)/fault.log | tail -1 | grep -q '^BENCH FAIL'
 	grep -q "down path took 6 cycles .* the bound is 5" $(LATENCY_DIR)/fault.log
 
 check-scan-shift-case:
