@@ -155,7 +155,8 @@ bench-capture:
 	grep '^BENCH' $(CAPTURE_DIR)/capture.log | tail -1 | grep -qx 'BENCH PASS'
 
 # Each check on its hand-made inputs, which must make it fail
-check-cases: check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault check-down-latency-fault
+check-cases: check-reset-x-fault check-vt-share-fault check-scan-shift-case check-scan-shift-fault check-down-latency-fault \
+  prove-mutants-fault
 
 check-reset-x-fault:
 	$(CHECK_ENV) python3 scripts/check_reset_x.py --leaves $(LEAVES) --patch tests/cases/reset_x_valid_without_reset.patch \
@@ -184,6 +185,21 @@ check-scan-shift-fault:
 	$(CHECK_ENV) python3 scripts/check_scan_shift.py tests/cases/scan_chains_broken.v tests/cases/scan_chains.txt \
 	  --out $(CHECK_DIR)/scan_shift_fault > $(CHECK_DIR)/scan_shift_fault.log; test $$? -eq 1
 	grep '^chain 1 .* behaves as 3 stages' $(CHECK_DIR)/scan_shift_fault.log
+
+# Formal proofs that the bench's surviving mutants change no port after
+# reset, each a miter of the RTL and a patched copy. A difference or an
+# undecided proof fails the target.
+PROVE_DIR := $(BUILD)/prove_mutants
+
+.PHONY: prove-mutants prove-mutants-fault
+prove-mutants:
+	python3 scripts/prove_mutants.py --out $(PROVE_DIR)/survivors
+
+# A patch that loses the reset of the down FIFO's valid flag and mutant 29,
+# which the proof must find as differences at the ports, and a reset
+# synchronizer that lets a one-edge reset through
+prove-mutants-fault:
+	python3 scripts/prove_mutants.py --cases tests/cases/mutant_proofs_fault.toml --expect-fail --out $(PROVE_DIR)/fault
 
 # Clock controllers' testbench, in the simulator and in Verilator
 OCC_TB_VERILATOR := $(OCC_TB_DIR)/verilator
@@ -218,7 +234,7 @@ signoff-early: $(PLACE_DIR)/place_detail.def
 	$(SIGNOFF) --early $(PLACE_DIR)/place_detail.def --out $(BUILD)/signoff/early
 
 # The README's test command
-test: signoff-bench bench-capture occ-tb check-reset-x check-cases place check-floorplan-fault equiv-placed signoff-early check-vt-share check-scan-shift
+test: signoff-bench bench-capture occ-tb prove-mutants check-reset-x check-cases place check-floorplan-fault equiv-placed signoff-early check-vt-share check-scan-shift
 	@echo "test: every step passed"
 
 # The whole sign-off, from a clean checkout to GDS, and the own checks that

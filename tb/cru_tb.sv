@@ -1397,6 +1397,7 @@ module cru_tb;
     localparam int ROOTED = 52;
     localparam int FIFO_CLASS = 53;
     localparam int STEP_CLASS = 54;
+    localparam int ROOM_CLASS = 40;
     localparam int PACKETS = 20;
     int posted;
     longint start;
@@ -1464,6 +1465,18 @@ module cru_tb;
       end
     end
     drain((DOWN_CREDITS + 3) * 16 + 2000, "down_block, lone packets");
+
+    // One packet of every length to each link and to the cores, spaced so
+    // that each is admitted with its destination's credits or space all
+    // returned. A room flag of one length that reads wrong holds its packet
+    // for good.
+    for (int target = 0; target <= LINKS; target++) begin
+      set_route(ROOM_CLASS + target, make_route(7'b000_0000, (target + 1) % LINKS, 1'b0, 7'(1 << target)));
+      for (int length = 0; length <= MAX_LENGTH; length++) begin
+        void'(post_down((target + 1) % LINKS, make_part(ROOM_CLASS + target, OP_SUM, TYPE_UNSIGNED, length), length * 64));
+      end
+      drain((MAX_LENGTH + 1) * 64 + 2000, $sformatf("down_block, every length to destination %0d", target));
+    end
     check_credits_home();
     check_counters();
   endtask
