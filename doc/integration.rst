@@ -6,8 +6,9 @@ routed on M1 to M7 in the ASAP7 kit. Every link and stream port is
 registered at its pin, and both clock controllers are inside the block, so
 the top brings its clocks, resets, the tester's signals and the wires to the
 link layer and the cores. ``make handoff`` builds the views below from the
-routed database into ``build/handoff/``, then reads the timing views back and
-times them against the routed block before it finishes.
+routed database into ``build/handoff/``, then reads the timing views and the
+mode constraints back and times them against the routed block before it
+finishes.
 
 The figures in these notes come from the views that ``make handoff`` built
 from the routed database of commit c40fc80 (run record "Route and sign-off of
@@ -39,7 +40,9 @@ Views
    * - ``cru_slow.clocks.rpt`` and the other corners'
      - Insertion delay of each clock
    * - ``check.pass``
-     - Result of the read-back check
+     - Result of the read-back check of the timing views
+   * - ``readback.pass``
+     - Result of the read-back check of the mode constraints
 
 The kit has no layout for the two memory macros (``fakeregfile_128x64`` and
 ``fakeram7_64x28``), so they are empty cells in ``cru.gds``. The GDS is not
@@ -235,17 +238,136 @@ assumption (a BUFx4 driving every input and 8 fF on every output), which a
 top replaces with its real drivers and loads. The reason for each exception
 is in the project's constraints.
 
-The three files were read back once, on the layout of commit 415c292, into a
-new session with that routed database and its SPEF. No line failed to match,
-and the worst setup and hold slack of every clock in the functional and
-capture modes, and hold in shift, equalled the final stage's own figures at
-both corners. Shift setup came out at +5,399.9 ps against the final stage's
-+4,662.9 ps. That read-back is not part of ``make handoff`` and was not
-repeated on the current layout.
+The writer of the files names the slow library in every
+``set_driving_cell``, which stops a session that has only the fast libraries
+loaded (STA-0115). The library is taken out of the written files, so each
+file can be read at either corner alone.
+
+``make check-handoff`` reads each mode's file back into the routed database
+with the same corner's SPEF, at the slow and at the fast corner, in a session
+of its own for each mode and corner. The same session reads the project's
+constraints for that mode into a second mode, with the same libraries and
+parasitics. A mode passes at a corner when all of the following hold:
+
+- The file reads without a warning or an error.
+- Both readings have the same clocks.
+- Every reference register is reached by its clock and lies within 1 ps of
+  the clock's mean arrival at that corner, or at most 1 ps farther from it
+  than the register that the project's constraints pick there.
+- The worst setup and hold slack of every clock and path group is within
+  1 ps of the reference. In the functional mode the reference is the final
+  stage's figure. In shift and capture it is the project's constraints,
+  read in the same session, for the reasons below.
+
+The worst port slacks of each clock are printed beside those of the project's
+constraints but are not judged. Two registers at the same mean arrival can
+differ by several ps in their early and late arrivals and in the clock path
+that they share with the port registers, and the port slacks move with them.
+On the layout of commit ebe636f the ``clk_tree`` outputs came out 4.1 ps
+apart in capture at the slow corner, with both registers within 0.01 ps of
+the mean.
+
+The first read-back, on the layout of commit ebe636f, failed the capture
+file at both corners. It tied the budgets of the register and test ports to
+``gen_link[4].u_rx.u_down_fifo.store[18][12]``, a register of the
+``clk_tree`` domain that ``scan_clk`` does not reach in capture, and their
+slacks differed from those of the project's constraints by 79 to 151 ps.
+The writer read the three modes into one session, and in such a session the
+sign-off helper that measures a clock's mean arrival takes every scene that
+has a clock of that name, so shift's ``scan_clk``, which reaches every
+register, took part in the choice for capture. Each file is now written
+from a session that holds its own mode alone, and capture ties these
+budgets to ``u_reg_port.pin_addr[2]``.
+
+The final stage of the flow still times the three modes in one session, so
+its capture figures for ``scan_clk`` carry the same fault: 5,254.0 ps of
+setup slack at the slow corner where the capture file and the project's
+constraints read alone give 5,400.1 ps. That is why capture is judged
+against the project's constraints. The flow's capture budgets on the
+register and test ports (4 ns on a 10 ns clock) were therefore placed from
+the wrong register during repair. The sign-off command times each mode
+alone, so its figures are not affected. Reading the modes into the flow's
+sessions one at a time, or capture ahead of shift, changes the layout's
+inputs and is left to the next layout run. The flow frees ``scan_en`` in
+shift, so the final stage's shift figures are not comparable either.
+
+With the writer fixed, every mode passed at both corners on the layout of
+commit ebe636f with the writer of one mode a session, and every clock and
+path group was within 0.2 ps of its reference. A budget tied to a register
+elsewhere in the tree moves the figures by tens of ps or more.
+
+``make check-handoff-readback-fault`` makes two faulty copies of
+``cru_func.sdc``, one with the link reference register renamed and one with
+the link budgets tied to the stream reference register, and requires the
+read-back to fail on both. It failed on the first at the unmatched pin
+(STA-0363) and on the second at a reference register that ``clk_tree`` does
+not reach.
+
 The flow frees ``scan_en`` in shift, because the timer passes no rising edge
 through a clock gate whose enable is held at 1. ``cru_shift.sdc`` holds it
 at 1 as the mode does, so a timer of that kind leaves the tree and stream
 domains unclocked in shift.
+
+Trying the views
+----------------
+
+``make handoff-trial`` builds a small top from the views alone, as an
+integrator would first try them. It reads the kit's technology and cell LEF
+files, ``cru.lef`` and one corner's model, and writes a top in which a kit
+flip-flop (``DFFHQNx1``) drives ``link0_rx_data[0]`` and another samples
+``link0_tx_data[0]``. One top clock drives both flip-flops and ``clk_tree``.
+The block is placed with ``place_macro`` 30.24 um inside a die of 229.0 by
+330.2 um, and each flip-flop 2 um outside the west edge, level with its pin.
+The flip-flops get an ideal latency equal to the block's mean arrival from
+``cru_slow.clocks.rpt`` or ``cru_fast.clocks.rpt``, as the Clocks section
+asks of the link layer. The top uses the 30 and 8 ps uncertainties and the
+5% derates. Each corner runs in a session of its own.
+
+Every one of the 1,256 signal pins of the abstract has a pin of the same name
+in the model, and the three pins that the top uses were found by name. On
+the layout of commit ebe636f the paths gave these slacks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Path
+     - Setup slack (ps)
+     - Hold slack (ps)
+     - Setup margin (ps)
+     - Hold margin (ps)
+   * - slow
+     - into ``link0_rx_data[0]``
+     - 624.3
+     - 182.5
+     - 85.9
+     - 117.5
+   * - slow
+     - out of ``link0_tx_data[0]``
+     - 720.1
+     - 79.4
+     - 136.9
+     - 92.8
+   * - fast
+     - into ``link0_rx_data[0]``
+     - 772.8
+     - 71.4
+     - 196.3
+     - 41.3
+   * - fast
+     - out of ``link0_tx_data[0]``
+     - 813.4
+     - 32.4
+     - 216.5
+     - 41.0
+
+The margin is what the same path leaves once the link layer takes its
+612 ps budget from the mean arrival. It is not a sign-off figure. The top's
+clock is ideal, so its latency carries no derate and no common-path credit,
+the input is driven by the kit flip-flop and not the boundary's BUFx4, and
+only one bit of link 0 is timed. In the read-back of ``cru_func.sdc`` at the
+slow corner the block's worst link port slacks are 54.3 ps into the inputs
+and 79.5 ps out of the outputs.
 
 Resets and test
 ---------------
@@ -276,3 +398,6 @@ layout of commit c40fc80, beside a sign-off run. On the layout of commit
 415c292 the abstract and constraints session took 112 seconds and up to
 7.8 GB, most of it in reading the three mode constraints, and each corner's
 session took about 13 seconds and 1.5 GB. The sessions run one at a time.
+On the layout of commit ebe636f the six read-back sessions of the mode
+constraints took 3 minutes on 4 threads and up to 2.8 GB, its fault case one
+minute, and ``make handoff-trial`` 5 seconds.

@@ -10,9 +10,10 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc))
 
-.PHONY: handoff check-handoff check-handoff-fault occ-netlist
+.PHONY: handoff check-handoff check-handoff-fault check-handoff-readback-fault handoff-trial occ-netlist
 
-handoff: $(ROUTE_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check.pass $(HANDOFF_DIR)/occ_netlist.pass
+handoff: $(ROUTE_DIR)/$(TOP).gds $(HANDOFF_VIEWS) $(HANDOFF_DIR)/check.pass $(HANDOFF_DIR)/readback.pass \
+  $(HANDOFF_DIR)/occ_netlist.pass
 
 # One session at a time, because the abstract's session alone takes 8 GB
 .NOTPARALLEL: handoff
@@ -33,7 +34,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(ROUTE_DIR)/$(TOP).v
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Abstract, pin list and the modes' constraints, in one session
+# Abstract and pin list
 $(HANDOFF_DIR)/abstract.sha256: $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef FORCE
 	$(call stamp,flow/handoff_abstract.tcl $(HANDOFF_COMMON) $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef, \
 	  slvt=$(USE_SLVT) $(PNR_VERSION))
@@ -42,7 +43,19 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/abstract.sha256
 	rm -f $@
 	$(call run_handoff,handoff_abstract,,abstract)
 
-$(HANDOFF_DIR)/$(TOP).pins.rpt $(addprefix $(HANDOFF_DIR)/$(TOP)_,$(addsuffix .sdc,$(HANDOFF_MODES))): $(HANDOFF_DIR)/$(TOP).lef ;
+$(HANDOFF_DIR)/$(TOP).pins.rpt: $(HANDOFF_DIR)/$(TOP).lef ;
+
+# Constraints, one session a mode
+define mode_rules
+$(HANDOFF_DIR)/sdc_$(1).sha256: $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef FORCE
+	$$(call stamp,flow/handoff_sdc.tcl $(HANDOFF_COMMON) $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef, \
+	  mode=$(1) slvt=$(USE_SLVT) $(PNR_VERSION))
+
+$(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_DIR)/sdc_$(1).sha256
+	rm -f $$@
+	$$(call run_handoff,handoff_sdc,HANDOFF_MODE=$(1),sdc_$(1))
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_rules,$(mode))))
 
 # Timing model and parasitics, one session a corner
 define corner_rules
@@ -68,7 +81,7 @@ $(HANDOFF_DIR)/check.pass: $(HANDOFF_CHECK_INPUTS) flow/handoff_check.tcl
 	  || { grep -E '^(FAIL|CHECK)' $(HANDOFF_DIR)/check.log >&2; exit 1; }
 	grep -E '^(PASS|FAIL|CHECK)' $(HANDOFF_DIR)/check.log > $@
 
-check-handoff: $(HANDOFF_DIR)/check.pass
+check-handoff: $(HANDOFF_DIR)/check.pass $(HANDOFF_DIR)/readback.pass
 
 # The check must fail when the slow and fast views are swapped
 HANDOFF_FAULT_DIR := $(HANDOFF_DIR)/fault
@@ -107,3 +120,81 @@ occ-netlist: $(OCC_NETLIST)
 
 $(HANDOFF_DIR)/occ_netlist.pass: $(OCC_NETLIST) $(OCC_NETLIST_INPUTS)
 	$(run_occ_netlist)
+
+# Each mode's constraints read back into the routed block with one corner's
+# parasitics, a session for each mode and corner, and timed against the
+# flow's own constraints in the same session
+READBACK_DIR := $(HANDOFF_DIR)/readback
+READBACK_CORNERS := slow fast
+READBACK_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(READBACK_CORNERS),$(mode)_$(corner)))
+READBACK_INPUTS := flow/handoff_readback.tcl $(HANDOFF_COMMON) $(ROUTE_DIR)/$(TOP).odb \
+  $(addprefix $(HANDOFF_DIR)/$(TOP)_,$(addsuffix .sdc,$(HANDOFF_MODES)) $(addsuffix .spef,$(READBACK_CORNERS)))
+
+# $(call read_back,MODE,CORNER,SDC,FOLDER) runs one session into
+# FOLDER/MODE_CORNER.log and adds its PASS, FAIL, INFO and CHECK lines to
+# FOLDER/summary.txt. A session that stops without its verdict line adds a
+# FAIL line of its own.
+define read_back
+HANDOFF_DIR=$(HANDOFF_DIR) ROUTE_DIR=$(ROUTE_DIR) USE_SLVT=$(USE_SLVT) \
+  HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SDC=$(3) READBACK_DIR=$(4) \
+  $(PNR) flow/handoff_readback.tcl > $(4)/$(1)_$(2).log 2>&1; status=$$?; \
+  grep -E '^(PASS|FAIL|INFO|CHECK)' $(4)/$(1)_$(2).log >> $(4)/summary.txt; \
+  grep -qE "^CHECK readback $(1) $(2) (PASS|FAIL)" $(4)/$(1)_$(2).log \
+    || echo "FAIL $(1) $(2) session ended with status $$status and no verdict" >> $(4)/summary.txt
+endef
+
+# Every session runs even after one fails, and the verdict counts them all
+$(HANDOFF_DIR)/readback.pass: $(READBACK_INPUTS)
+	rm -rf $@ $(READBACK_DIR)
+	mkdir -p $(READBACK_DIR)
+	touch $(READBACK_DIR)/summary.txt
+	for session in $(READBACK_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  $(call read_back,$${mode},$${corner},$(HANDOFF_DIR)/$(TOP)_$${mode}.sdc,$(READBACK_DIR)); \
+	done
+	faults=$$(grep -c '^FAIL' $(READBACK_DIR)/summary.txt); \
+	passed=$$(grep -c '^CHECK readback .* PASS' $(READBACK_DIR)/summary.txt); \
+	if [ $$faults -eq 0 ] && [ $$passed -eq $(words $(READBACK_SESSIONS)) ]; then \
+	  echo "CHECK handoff_readback PASS, $$passed of $(words $(READBACK_SESSIONS)) sessions" | tee -a $(READBACK_DIR)/summary.txt; \
+	  cp $(READBACK_DIR)/summary.txt $@; \
+	else \
+	  echo "CHECK handoff_readback FAIL, $$faults faults, $$passed of $(words $(READBACK_SESSIONS)) sessions passed" >> $(READBACK_DIR)/summary.txt; \
+	  grep -E '^(FAIL|CHECK)' $(READBACK_DIR)/summary.txt >&2; exit 1; \
+	fi
+
+# The read-back must fail on two faulty copies of the functional constraints:
+# one whose link reference register is renamed, as a later layout can rename
+# it, and one whose link budgets are tied to the stream reference register,
+# which is on another clock's tree
+READBACK_FAULT_DIR := $(HANDOFF_DIR)/readback_fault
+
+check-handoff-readback-fault: $(READBACK_INPUTS) tests/cases/handoff_sdc_faults.tcl
+	rm -rf $(READBACK_FAULT_DIR)
+	mkdir -p $(READBACK_FAULT_DIR)/renamed $(READBACK_FAULT_DIR)/moved
+	tclsh tests/cases/handoff_sdc_faults.tcl $(HANDOFF_DIR)/$(TOP)_func.sdc $(READBACK_FAULT_DIR)
+	$(call read_back,func,slow,$(READBACK_FAULT_DIR)/renamed.sdc,$(READBACK_FAULT_DIR)/renamed)
+	$(call read_back,func,slow,$(READBACK_FAULT_DIR)/moved.sdc,$(READBACK_FAULT_DIR)/moved)
+	grep -h -E '^(FAIL|CHECK)' $(READBACK_FAULT_DIR)/renamed/summary.txt $(READBACK_FAULT_DIR)/moved/summary.txt
+	grep -q "^FAIL func slow hand-off constraints: .*pin '.*_renamed/CLK' not found" $(READBACK_FAULT_DIR)/renamed/summary.txt
+	grep -q '^CHECK readback func slow FAIL' $(READBACK_FAULT_DIR)/renamed/summary.txt
+	grep -q '^PASS func slow hand-off constraints .* read with 0 warnings or errors' $(READBACK_FAULT_DIR)/moved/summary.txt
+	grep -q '^FAIL func slow clk_tree reference register .* not reached by clk_tree' $(READBACK_FAULT_DIR)/moved/summary.txt
+	grep -q '^CHECK readback func slow FAIL' $(READBACK_FAULT_DIR)/moved/summary.txt
+	@echo "check-handoff-readback-fault: the read-back failed on both faulty copies"
+
+# A small top built from the views alone, as chip integration would first
+# try them, at the slow corner and then at the fast one in a session of its
+# own
+TRIAL_DIR := $(HANDOFF_DIR)/trial
+TRIAL_CORNERS := slow fast
+
+handoff-trial: $(HANDOFF_DIR)/$(TOP).lef $(foreach corner,$(TRIAL_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib) \
+    flow/handoff_trial.tcl flow/settings.tcl
+	rm -rf $(TRIAL_DIR)
+	mkdir -p $(TRIAL_DIR)
+	for corner in $(TRIAL_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) TRIAL_DIR=$(TRIAL_DIR) TRIAL_CORNER=$$corner USE_SLVT=$(USE_SLVT) \
+	  $(PNR) flow/handoff_trial.tcl > $(TRIAL_DIR)/$$corner.log 2>&1 \
+	    || { grep -E '^(FAIL|CHECK)|rror' $(TRIAL_DIR)/$$corner.log >&2; exit 1; }; \
+	  grep -E '^(PASS|FAIL|FIGURE|CHECK)' $(TRIAL_DIR)/$$corner.log; \
+	done

@@ -1,10 +1,10 @@
-# Abstract, pin list and mode constraints of the routed block
+# Abstract and pin list of the routed block
 source flow/settings.tcl
 
 set handoff_dir [setting HANDOFF_DIR build/handoff]
 
 set ::clock_tree_built 1
-foreach lib [concat $slow_libs $fast_libs $macro_libs] {
+foreach lib [concat $slow_libs $macro_libs] {
   read_liberty $lib
 }
 read_db $route_dir/$design_top.odb
@@ -49,26 +49,4 @@ close $report
 puts [join $lines \n]
 if {[dict exists $pins inside]} {
   error "Hand-off: pins off the block's edge"
-}
-
-# Constraints of the three modes
-# The project's mode files are Tcl that measures the routed trees to place
-# the port budgets. They are written out here as plain SDC, with each budget
-# tied to the register nearest its clock's mean arrival in this layout.
-dict for {mode sdc} $mode_sdcs {
-  set_mode $mode
-  define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
-  define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
-}
-read_spef $route_dir/$design_top.spef
-dict for {mode sdc} $mode_sdcs {
-  with_output_to_variable sdc_log {read_sdc -mode $mode $sdc}
-  puts -nonewline $sdc_log
-  set misses [regexp -all -line {not found|does nothing|matches nothing} $sdc_log]
-  if {$misses > 0} {
-    error "Hand-off: $misses lines of $sdc match nothing"
-  }
-}
-foreach mode [dict keys $mode_sdcs] {
-  write_sdc -mode $mode $handoff_dir/${design_top}_$mode.sdc
 }
