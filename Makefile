@@ -254,6 +254,7 @@ signoff: $(ROUTE_DIR)/$(TOP).gds
 	scripts/listed.sh reset_x $(MAKE) check-reset-x check-reset-x-netlist $(FINAL_CHECKS) || status=1; \
 	scripts/listed.sh vt_share $(MAKE) check-vt-share $(FINAL_CHECKS) || status=1; \
 	scripts/listed.sh down_latency $(MAKE) check-down-latency || status=1; \
+	scripts/listed.sh mutant_proofs $(MAKE) prove-mutants || status=1; \
 	scripts/listed.sh check_cases $(MAKE) check-cases || status=1; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status
