@@ -8,7 +8,7 @@ on a passing simulation::
     FIGURE down_latency_cycles 6
     cru_tb: test routes ends at 3927.8 ns, tree cycle 4174
     BENCH PASS
-    poppy: warning: 1 more like [row 171]
+    (one line of the simulator's warning summary)
     make[1]: *** [Makefile:144: check-down-latency] Error 1
     FAIL down_latency (exit 2), not listed in signoff/pending
 
