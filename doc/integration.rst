@@ -11,9 +11,11 @@ mode constraints back and times them against the routed block before it
 finishes.
 
 The figures in these notes come from the views that ``make handoff`` built
-from the routed database of commit c40fc80 (run record "Route and sign-off of
-commit c40fc80"), except where a section names another layout. The run
-record gives the sign-off verdict and the open items.
+from the routed database of commit ebe636f, which the later commits up to the
+closing sign-off run rebuild bit for bit, and whose figures equal those of
+the layout of commit c40fc80, except where a section names another layout.
+The run record of the closing sign-off run gives the verdict and the open
+items.
 
 Views
 -----
@@ -161,7 +163,15 @@ flip-flops beside the pins, ahead of the muxes.
 The port budgets of the specification count from the mean arrival of the
 port's clock at the block's registers. For the link ports to keep their
 612 ps, the link layer's registers must be clocked at that mean, 247.9 ps
-after the ``clk_tree`` pin at the slow corner. The timing views also give
+after the ``clk_tree`` pin at the slow corner. The hand-off constraints
+place each budget at a reference register that lies at the sign-off helper's
+mean arrival, which is 5 to 6 ps later than the mean in this table (253.7,
+125.2 and 117.9 ps for the three clocks in the functional mode at the slow
+corner, from the read-back on the layout of commit ebe636f). The table
+averages the domain's rising flip-flops, the helper measures in its own way,
+and the difference has not been traced further. A top that balances its tree to
+the block should take the reference register's arrival from the hand-off
+file. The timing views also give
 minimum and maximum clock tree path arcs on every clock pin, which a top's
 clock tree builder can balance against.
 
@@ -373,12 +383,79 @@ Resets and test
 ---------------
 
 The three resets are asynchronous, active low and released through a
-synchronizer in each domain. What each clears, and what a port does while
-its logic is in reset, is given in PAITA-CRU interface, under Resets. The
-minimum reset lengths are in PAITA-CRU plan, under Resets. The test ports
-and the tester's rules for ``test_mode``, ``scan_en``, ``scan_clk`` and the
-pulse counts are in PAITA-CRU interface, under Test ports, and in Clocking,
-resets and the two-clock buffers, under Tester protocol.
+synchronizer in each domain, two edges of the domain's clock after the pin
+rises. What each clears, and what a port does while its logic is in reset,
+is given in PAITA-CRU interface, under Resets. The top must keep these
+rules, which come from the clear of the two-clock buffers (Clocking, resets
+and the two-clock buffers, under Resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+     - Further rule
+   * - ``rst_tree_n``
+     - 11 ``clk_tree`` cycles (10.4 ns)
+     - whenever it is low together with ``rst_noc_n``, both stay low together for at least 10.2 ns
+   * - ``rst_noc_n``
+     - 12 ``clk_noc`` cycles (10.9 ns)
+     - when the two resets do not overlap, neither falls until 5.6 ns after the other has risen
+   * - ``rst_reg_n``
+     - 1 ``clk_reg`` cycle (10 ns)
+     - low while ``rst_tree_n`` is low at power-up
+
+At power-up ``rst_tree_n`` and ``rst_noc_n`` are low together for their
+minimum lengths, counted from the time both clocks run at their pins.
+Every reset pin stays high throughout test mode, because a low pin clears
+the test branch of its clock mux and stops the domain's clock.
+
+The tester's order is given in full in Clocking, resets and the two-clock
+buffers, under Tester protocol. In short:
+
+1. With ``scan_clk`` low and both pulse counts at 0, raise ``scan_en`` and
+   then ``test_mode``, and give four ``scan_clk`` pulses that open the test
+   branches before shifting.
+2. Shift with ``scan_en`` high. ``scan_en`` changes only while ``scan_clk``
+   is low.
+3. For capture, hold ``scan_clk`` low, set ``occ_tree_pulses`` and
+   ``occ_noc_pulses`` (2 for a launch and capture pair, 0 for a domain not
+   under test) and lower ``scan_en`` for at least 10 ns. The register domain
+   is captured by one ``scan_clk`` pulse with both counts at 0.
+4. Raise ``scan_en`` and shift out.
+5. To leave test mode, set both counts to 0, lower ``test_mode`` with
+   ``scan_en`` high, give at least two more ``scan_clk`` pulses, then lower
+   ``scan_en`` and reset every domain.
+
+The 96 scan chains run from ``scan_in[i]`` to ``scan_out[i]``, at most 350
+flip-flops each, every chain in one clock domain. The scan flip-flops have
+only an inverted output and each takes its scan input from the one before,
+so every stage inverts (Floorplan, under Scan chains). The chain file of the
+flow (``build/place/scan_chains.txt``) lists each chain's flip-flops in
+shift order with their domains.
+
+Clock controllers in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` runs the clock controllers' testbench on the routed
+netlist (``make occ-netlist``) and keeps its log as
+``build/handoff/occ_netlist.log`` beside the views. The run places ``cru.v``
+in the testbench with the kit's cell models, from every register unknown
+and from a random start, goes through power-up, shift, capture with every
+pulse count from 0 to 4 on both controllers, the register domain's capture
+and the return to functional mode, and counts the pulses and measures the
+phases at each controller's output net. A run with ``scan_en`` lowered
+while ``scan_clk`` is high must fail, and does. The top reruns it on the
+netlist it received with ``make occ-netlist OCC_NETLIST=PATH/cru.v`` from a
+checkout of this repository; it needs the kit's cell models and the
+simulator, and nothing of the flow. The run is at zero delay, so pulse
+widths at the cells are judged by the sign-off's pulse-width and clock-gating
+checks, which Clocking, resets and the two-clock buffers quotes.
+
+Power
+-----
+
+POWER_PARAGRAPH
 
 Estimates
 ---------

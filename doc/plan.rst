@@ -418,8 +418,10 @@ PAITA-CRU protocol models). The clock controllers have a testbench of their
 own (``tb/occ_tb.sv``). The project's own checks cover the four-state reset,
 the SLVT share, the scan shift through every chain, the floorplan and scan
 rules of the placed layout, the clock trees' insertion delay and skew in
-every mode at the slow and fast corners, and the down-path latency in tree
-cycles.
+every mode at the slow and fast corners, the spread of ``scan_en`` against
+the capture window, and the down-path latency in tree cycles. Mutants of the
+sign-off's draw that survive the bench are compared with the RTL formally
+from reset (see the testbench's README, under Proofs of surviving mutants).
 
 RTL freeze
 ----------
