@@ -60,6 +60,35 @@ closes the capture gate through shift and needs no reset. Every pulse that
 leaves a controller is a whole high phase of its source clock, so the 45%
 width holds as long as the sources have it.
 
+Controllers in simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The controllers' testbench (``tb/occ_tb.sv``) runs the tester's sequence
+below through power-up, shift, capture of every pulse count from 0 to 4 on
+each controller, the register domain's capture and the return to
+functional mode, also with ``scan_clk`` stopped. It counts the pulses at
+each controller's output and requires every high and low phase to be at
+least 45% of its clock's period, with no runt at a mode switch. It runs on
+the RTL in ``make test`` and on the routed netlist of the whole block in
+``make handoff`` (testbench README, under Clock controllers on the routed
+netlist). On the routed netlist of commit ebe636f every pulse count came
+out right five times on each controller, and every phase was 49.9% to
+50.1% of its period. The same run with ``scan_en`` lowered while
+``scan_clk`` is high failed with runt phases and wrong counts, as it must.
+The runs are at zero delay. Zero delay cannot show a pulse narrowed by the
+cells. In the closing sign-off run (commit d00a48a) the narrowest phase at
+a controller's own cells was 390.5 ps at the slow corner (42.9% of
+``clk_noc``, at the test-side flip-flops of controller B's mux) and
+424.0 ps at the fast corner (46.6%). The clock-gating checks of the muxes'
+AND gates had at least 303.8 ps of setup slack and 82.5 ps of hold slack at
+the slow corner and 370.4 ps and 36.2 ps at the fast corner, in every mode.
+These widths are taken with the 5% derates on both edges. At the domains'
+flip-flops the narrowest phase was 390.4 ps of ``clk_tree`` (41.5%) and
+385.7 ps of ``clk_noc`` (42.4%) at the slow corner, and 45.5% and 46.4% at
+the fast corner. The sign-off's pulse-width items, which hold the cells to
+their libraries' minimum widths, passed. No check of the project holds the
+tree's narrowing to the 45% that the controllers emit.
+
 Tester protocol
 ~~~~~~~~~~~~~~~
 
@@ -258,6 +287,101 @@ arrive within one period of each other.
    * - ``test_mode``, ``occ_*_pulses``
      - the mux selects and the capture count
      - held steady by the tester while they are used
+
+Capture mode
+~~~~~~~~~~~~
+
+Capture is timed to the functional targets. ``clk_tree`` has 941 ps and
+``clk_noc`` 909 ps, each with 30 ps of setup and 8 ps of hold uncertainty,
+and the ports keep the functional budgets. ``clk_reg`` joins ``scan_clk`` at
+10 ns, because the register domain is captured by one ``scan_clk`` pulse.
+The capture constraints hold ``test_mode`` high and ``scan_en`` low, so
+each domain is timed from the launch pulse to the capture pulse of its own
+controller. Every other relation in the mode is listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing or exception
+     - Capture mode
+     - Reason
+   * - ``clk_tree`` to ``clk_noc`` and back, the two-clock buffers
+     - bounded, 909 ps, no hold check
+     - every path ends in a synchronizer or a held value. The tester pulses one PLL domain for a launch and capture pair and gives the other 0 pulses, so no pulse pair spans the crossing. Where both domains pulse at once, the synchronizers' first stages and the held-value registers of the crossings table must be masked, because their captured value is not defined
+   * - ``clk_tree`` to the register domain and back
+     - bounded, 941 ps, no hold check
+     - the register port's request and answer are synchronized and their data are held values. The register domain is captured by a ``scan_clk`` pulse with both controllers at 0 pulses, so the tree domain does not pulse in that window
+   * - ``rst_tree_n``, ``rst_noc_n``, ``rst_reg_n``
+     - bounded by the domain's period, no hold check
+     - the tester holds every reset pin high through test mode, because a low pin clears the test branch and stops the domain's clock
+   * - ``occ_tree_pulses``, ``occ_noc_pulses``
+     - bounded by the controller's period, no hold check
+     - set with ``scan_clk`` low and ``scan_en`` high and held through capture. The count is loaded only after the synchronized ``scan_en`` has fallen
+   * - ``scan_en``, case analysis 0
+     - untimed in this mode
+     - it falls with every clock stopped, and the first capture pulse comes at the fourth PLL edge after that at the earliest. On the routed layout of commit ebe636f it reaches the 33,267 scan enable pins between 173.5 and 1,264.0 ps after the pin at the slow corner, inside the window of 2,647 ps (three ``clk_noc`` periods less the setup uncertainty and 50 ps for the pin's setup), as ``make check-scan-enable`` reports
+   * - ``test_mode``, case analysis 1
+     - untimed in this mode
+     - static in test mode. It changes only in the tester's order, and the glitch-free muxes pass the change on their own falling-edge synchronizers
+   * - ``scan_in*``, case analysis 0
+     - untimed in this mode
+     - with ``scan_en`` low no scan input reaches a register
+   * - ``scan_out*``
+     - bounded, 4 ns, no hold check
+     - not sampled outside shift
+   * - Functional branch enable of each glitch-free mux, case analysis
+     - held closed
+     - a register that case analysis cannot see through. It is low from two falling edges after ``test_mode`` rises until ``test_mode`` falls
+   * - Shift gate outputs of controllers A and B, case analysis 0
+     - held shut
+     - ``scan_en`` is low, so both gates stay shut, also while ``scan_clk`` pulses for the register domain's capture
+
+No multicycle path is set in any mode, and no exception of capture mode
+lies between two registers of one clock, so a launch and capture pair of
+one controller is always timed at its full rate.
+
+The closing sign-off run (commit d00a48a) gave these worst slacks in
+capture mode, by clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Setup, SS (ps)
+     - Hold, SS (ps)
+     - Setup, FF (ps)
+     - Hold, FF (ps)
+   * - ``clk_tree``
+     - 33.8
+     - 30.6
+     - 166.2
+     - 8.9
+   * - ``clk_noc``
+     - 146.3
+     - 40.0
+     - 301.7
+     - 8.6
+   * - ``scan_clk`` (with ``clk_reg``)
+     - 5,407.2
+     - 52.4
+     - 5,703.7
+     - 16.3
+   * - Clock gating
+     - 303.8
+     - 82.5
+     - 370.4
+     - 36.2
+   * - Bounded paths (``set_max_delay``)
+     - 328.0
+     - no check
+     - 656.4
+     - no check
+
+The functional mode's worst setup slack is 47.6 ps (``clk_tree``, SS), so
+capture is the tighter mode by 13.8 ps. Its worst path is the link input
+``link3_rx_vc`` into its pin register under the 612 ps budget, which in
+capture counts from the mean arrival of ``clk_tree`` through controller A's
+test branch.
 
 Resets
 ------
