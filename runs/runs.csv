@@ -7,3 +7,4 @@ route_415c292,2026-12-23,415c292,final (routed),9.8,0,8.5,0,0,,route_415c292.rst
 route_6b67f39,2026-12-23,6b67f39,sign-off (routed),18.5,0,8.4,15,0,22563,route_6b67f39.rst
 signoff_2871fc3,2026-12-23,2871fc3,sign-off (routed; stopped before its verdict),16.5,0,8.2,2,0,,signoff_2871fc3.rst
 route_c40fc80,2026-12-23,c40fc80,sign-off (routed),33.8,0,8.6,0,0,22556.5,route_c40fc80.rst
+signoff_d00a48a,2026-12-24,d00a48a,sign-off (make signoff on a clean clone),33.8,0,8.6,0,0,22556.5,signoff_d00a48a.rst
