@@ -458,7 +458,7 @@ Power
 The sign-off command estimates the block's power from the switching
 activity of the bench's runs at the typical corner, with the macros at the
 power that the limits assume for them (2.5 mW for each link or stream
-buffer, 0.8 mW for each route table). On the layout of commit c40fc80 it
+buffer, 0.8 mW for each route table). In the closing run (commit d00a48a) it
 gave 147.4 mW. Its static drop analysis feeds the grid over the block's M7
 straps and found 1.54% (10.8 mV) on the worst rail, against the
 specification's 3% (18.9 mV). The straps are assumed to be held at the
