@@ -245,20 +245,32 @@ proc open_timed_stage {dir stage {spef ""}} {
   if {$spef ne ""} {
     read_spef $spef
   }
+  # Each mode's file is read while the modes read before it have their clock
+  # ports held low, so that the port budgets' reference registers are chosen
+  # from that mode's own clocks alone, as in a session of one mode. With
+  # every mode live, capture's scan_clk budgets followed shift's scan_clk,
+  # which reaches every domain.
+  set clock_ports [get_ports {clk_tree clk_noc clk_reg scan_clk}]
+  set read {}
   dict for {mode sdc} $::mode_sdcs {
+    foreach earlier $read {
+      set_mode $earlier
+      set_case_analysis 0 $clock_ports
+    }
+    set_mode $mode
     with_output_to_variable sdc_log {read_sdc -mode $mode $sdc}
     puts -nonewline $sdc_log
     set misses [regexp -all -line {not found|does nothing|matches nothing} $sdc_log]
     if {$misses > 0} {
       error "Constraints: $misses lines of $sdc match nothing"
     }
+    foreach earlier $read {
+      set_mode $earlier
+      unset_case_analysis $clock_ports
+    }
+    lappend read $mode
   }
 
-  # The timer passes no rising edge through a clock gate whose enable is held
-  # at 1, which would leave the tree and stream domains unclocked in shift.
-  # scan_en is freed there, so that shift paths get hold repair.
-  set_mode shift
-  unset_case_analysis [get_ports scan_en]
   set_mode func
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells

@@ -6,6 +6,7 @@ set layout_spef [setting CHECK_SPEF $route_dir/cru.spef]
 set insertion_limit [setting CLOCK_INSERTION_LIMIT 350]
 set skew_limit [setting CLOCK_SKEW_LIMIT 80]
 set session_mode [setting CLOCK_TREE_MODE ""]
+set session_corner [setting CLOCK_TREE_CORNER ""]
 set failures {}
 
 proc fail {reason} {
@@ -13,23 +14,25 @@ proc fail {reason} {
   puts "FAIL $reason"
 }
 
-# One session a mode
-# Timing three modes in one session takes three times the memory, so each
-# mode is measured by a session of its own, which prints its figures, and
-# this one judges them.
+# One session a mode and corner
+# Each mode and corner is measured by a session of its own, which prints its
+# figures, and this one judges them. With both corners in one session the
+# fast corner's arrivals came out 7 to 8 ps early.
 if {$session_mode eq ""} {
   set figures {}
   foreach mode [dict keys $mode_sdcs] {
-    set command [list {*}[setting CHECK_OPENROAD "openroad -no_init -threads 4 -exit"] [info script]]
-    if {[catch {exec env CLOCK_TREE_MODE=$mode {*}$command 2>@1} output]} {
-      fail "$mode: the timing session stopped: [lindex [split [string trim $output] \n] end]"
-      continue
+    foreach corner {slow fast} {
+      set command [list {*}[setting CHECK_OPENROAD "openroad -no_init -threads 4 -exit"] [info script]]
+      if {[catch {exec env CLOCK_TREE_MODE=$mode CLOCK_TREE_CORNER=$corner {*}$command 2>@1} output]} {
+        fail "$mode $corner: the timing session stopped: [lindex [split [string trim $output] \n] end]"
+        continue
+      }
+      set lines [regexp -all -inline -line {^(?:FIGURE|UNCLOCKED|SINKS|PARASITICS) .*$} $output]
+      if {[llength [lsearch -all $lines FIGURE*]] == 0} {
+        fail "$mode $corner: the timing session gave no figures"
+      }
+      lappend figures {*}$lines
     }
-    set lines [regexp -all -inline -line {^(?:FIGURE|UNCLOCKED|SINKS|PARASITICS) .*$} $output]
-    if {[llength [lsearch -all $lines FIGURE*]] == 0} {
-      fail "$mode: the timing session gave no figures"
-    }
-    lappend figures {*}$lines
   }
 
   puts "Limits: insertion $insertion_limit ps, skew $skew_limit ps. A sink's latency runs from the clock port"
@@ -70,7 +73,11 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach lib [concat $slow_libs $fast_libs $macro_libs] {
+set corner_libs [dict create slow $slow_libs fast $fast_libs]
+if {![dict exists $corner_libs $session_corner]} {
+  error "no corner '$session_corner', only [dict keys $corner_libs]"
+}
+foreach lib [concat [dict get $corner_libs $session_corner] $macro_libs] {
   read_liberty $lib
 }
 read_def $layout_def
@@ -156,18 +163,12 @@ foreach {domain port} $domains {
   dict set sinks_of $domain $sinks
 }
 
-# The mode at both corners, with the clocks propagated
+# The mode at one corner, with the clocks propagated
 set mode $session_mode
 set_mode $mode
-define_scene ${mode}_slow -mode $mode -liberty [concat $slow_libs $macro_libs]
-define_scene ${mode}_fast -mode $mode -liberty [concat $fast_libs $macro_libs]
+define_scene ${mode}_$session_corner -mode $mode -liberty [concat [dict get $corner_libs $session_corner] $macro_libs]
 read_sdc -mode $mode [dict get $mode_sdcs $mode]
 set_propagated_clock [all_clocks]
-# The timer passes no rising edge through a clock gate whose enable is held
-# at 1, so scan_en is freed in shift to let scan_clk through the shift gates.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 source $platform_dir/setRC.tcl
 # Extracted parasitics, or with CHECK_SPEF=none the placement estimate that
 # the tree was built on
@@ -212,7 +213,7 @@ foreach {domain port} $domains {
   set unclocked [dict create]
   foreach sink [dict get $sinks_of $domain] {
     set latencies [sink_latencies [lindex $sink 0]]
-    foreach corner {slow fast} {
+    foreach corner [list $session_corner] {
       set reached 0
       dict for {key latency} $latencies {
         lassign $key scene clock
