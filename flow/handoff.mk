@@ -165,22 +165,29 @@ $(HANDOFF_DIR)/readback.pass: $(READBACK_INPUTS)
 # The read-back must fail on two faulty copies of the functional constraints:
 # one whose link reference register is renamed, as a later layout can rename
 # it, and one whose link budgets are tied to the stream reference register,
-# which is on another clock's tree
+# which is on another clock's tree. It must also fail on a copy of the shift
+# constraints that leaves the tree and stream domains unclocked.
 READBACK_FAULT_DIR := $(HANDOFF_DIR)/readback_fault
 
-check-handoff-readback-fault: $(READBACK_INPUTS) tests/cases/handoff_sdc_faults.tcl
+check-handoff-readback-fault: $(READBACK_INPUTS) tests/cases/handoff_sdc_faults.tcl tests/cases/handoff_sdc_unclocked.tcl
 	rm -rf $(READBACK_FAULT_DIR)
-	mkdir -p $(READBACK_FAULT_DIR)/renamed $(READBACK_FAULT_DIR)/moved
+	mkdir -p $(READBACK_FAULT_DIR)/renamed $(READBACK_FAULT_DIR)/moved $(READBACK_FAULT_DIR)/unclocked
 	tclsh tests/cases/handoff_sdc_faults.tcl $(HANDOFF_DIR)/$(TOP)_func.sdc $(READBACK_FAULT_DIR)
+	tclsh tests/cases/handoff_sdc_unclocked.tcl $(HANDOFF_DIR)/$(TOP)_shift.sdc $(READBACK_FAULT_DIR)/unclocked.sdc
 	$(call read_back,func,slow,$(READBACK_FAULT_DIR)/renamed.sdc,$(READBACK_FAULT_DIR)/renamed)
 	$(call read_back,func,slow,$(READBACK_FAULT_DIR)/moved.sdc,$(READBACK_FAULT_DIR)/moved)
-	grep -h -E '^(FAIL|CHECK)' $(READBACK_FAULT_DIR)/renamed/summary.txt $(READBACK_FAULT_DIR)/moved/summary.txt
+	$(call read_back,shift,fast,$(READBACK_FAULT_DIR)/unclocked.sdc,$(READBACK_FAULT_DIR)/unclocked)
+	grep -h -E '^(FAIL|CHECK)' $(READBACK_FAULT_DIR)/renamed/summary.txt $(READBACK_FAULT_DIR)/moved/summary.txt \
+	  $(READBACK_FAULT_DIR)/unclocked/summary.txt
 	grep -q "^FAIL func slow hand-off constraints: .*pin '.*_renamed/CLK' not found" $(READBACK_FAULT_DIR)/renamed/summary.txt
 	grep -q '^CHECK readback func slow FAIL' $(READBACK_FAULT_DIR)/renamed/summary.txt
 	grep -q '^PASS func slow hand-off constraints .* read with 0 warnings or errors' $(READBACK_FAULT_DIR)/moved/summary.txt
 	grep -q '^FAIL func slow clk_tree reference register .* not reached by clk_tree' $(READBACK_FAULT_DIR)/moved/summary.txt
 	grep -q '^CHECK readback func slow FAIL' $(READBACK_FAULT_DIR)/moved/summary.txt
-	@echo "check-handoff-readback-fault: the read-back failed on both faulty copies"
+	grep -q '^PASS shift fast reference constraints: 0 of [0-9]* register clock pins reached by no clock' $(READBACK_FAULT_DIR)/unclocked/summary.txt
+	grep -q '^FAIL shift fast handoff constraints: [1-9][0-9]* of [0-9]* register clock pins reached by no clock' $(READBACK_FAULT_DIR)/unclocked/summary.txt
+	grep -q '^CHECK readback shift fast FAIL' $(READBACK_FAULT_DIR)/unclocked/summary.txt
+	@echo "check-handoff-readback-fault: the read-back failed on all three faulty copies"
 
 # A small top built from the views alone, as chip integration would first
 # try them, at the slow corner and then at the fast one in a session of its

@@ -156,14 +156,37 @@ foreach scene {reference handoff} {
 judge [expr {[dict get $clocks reference] eq [dict get $clocks handoff]}] \
   "clocks: flow [join [dict get $clocks reference] ,], hand-off [join [dict get $clocks handoff] ,]"
 
+# Unclocked registers
+# A mode file that leaves a register's clock pin without its active edge
+# passes every slack figure in silence, so each mode must bring a clock's
+# rising transition to every rising-edge register and a falling one to every
+# falling-edge register, in both readings.
+proc unreached {scene pins transition} {
+  set missed 0
+  foreach pin $pins {
+    with_output_to_variable arrivals {report_arrival -scene $scene $pin}
+    if {![regexp "\[)0-9-\] $transition -?\[0-9\]\[0-9.\]*:" $arrivals]} {
+      incr missed
+    }
+  }
+  return $missed
+}
+
+foreach scene {reference handoff} {
+  set_mode $scene
+  set register_pins [all_registers -clock_pins]
+  set rising [all_registers -clock_pins -rise_clock [all_clocks]]
+  set falling [all_registers -clock_pins -fall_clock [all_clocks]]
+  set unclocked [expr {[llength $register_pins] - [llength $rising] - [llength $falling]
+    + [unreached $scene $rising r] + [unreached $scene $falling f]}]
+  judge [expr {[llength $register_pins] > 0 && $unclocked == 0}] \
+    "$scene constraints: $unclocked of [llength $register_pins] register clock pins reached by no clock"
+}
+
 # Final stage's figures
 # The final stage times every mode and both corners in one session with the
-# flow's constraints. In shift it frees scan_en, which the hand-off file
-# holds at 1. In capture it ties the register domain's port budgets to a
-# clk_tree register, because with all modes loaded the mean arrival of
-# scan_clk takes in shift's scan_clk too (see the hand-off constraints
-# writer). In both modes the flow's constraints, read here with this mode
-# alone, stand in for the final stage, whose figures are shown beside them.
+# flow's constraints, each mode's file read with the other modes' clocks
+# held off, so every mode's figures are judged against it.
 set final {}
 if {[file exists $final_report]} {
   set file [open $final_report]
@@ -173,10 +196,7 @@ if {[file exists $final_report]} {
   }
   close $file
 }
-set final_judged [expr {$mode eq "func"}]
-if {$final_judged} {
-  judge [dict exists $final $mode $corner] "final stage's figures for $mode $corner in $final_report"
-}
+judge [dict exists $final $mode $corner] "final stage's figures for $mode $corner in $final_report"
 
 # Worst slack of each clock and path group, setup and hold, and of each
 # clock's port paths
@@ -241,13 +261,8 @@ foreach figure $figures {
       puts "INFO $mode $corner $label $check slack hand-off [figure $given] flow [figure $flow] difference $difference"
       continue
     }
-    if {$final_judged} {
-      set base $final_figure
-      set base_name final
-    } else {
-      set base $flow
-      set base_name flow
-    }
+    set base $final_figure
+    set base_name final
     if {$given eq "" && $base eq ""} {
       continue
     }
