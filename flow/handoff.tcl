@@ -42,43 +42,6 @@ if {$misses > 0} {
 
 write_timing_model -library_name ${design_top}_$corner $view.lib
 
-# Insertion delay
-# report_clock_latency gives the extremes over every sink, the controllers'
-# own flip-flops beside the clock pins among them, so the mean over the
-# domain's flip-flops is added.
-report_clock_latency -digits 1 > $view.latency.rpt
-set lines [list [format "%-10s %8s %10s %10s %10s" clock flops earliest_ps mean_ps latest_ps]]
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  set count 0
-  set total 0.0
-  set earliest 1e9
-  set latest -1e9
-  foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] is_macro]} {
-      continue
-    }
-    # Registers behind a closed mux branch are listed too, with another clock
-    if {[lmap other [get_property $pin clocks] {get_name $other}] ne [list $name]} {
-      continue
-    }
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    set total [expr {$total + ($early + $late) / 2.0}]
-    set earliest [expr {min($earliest, $early)}]
-    set latest [expr {max($latest, $late)}]
-    incr count
-  }
-  if {$count == 0} {
-    error "Hand-off: clock $name reaches no flip-flop"
-  }
-  lappend lines [format "%-10s %8d %10.1f %10.1f %10.1f" $name $count $earliest [expr {$total / $count}] $latest]
-}
-set report [open $view.clocks.rpt w]
-puts $report [join $lines \n]
-close $report
-puts [join $lines \n]
-
 # Port timing for the read-back check
 # One link input and one link output are timed against clk_tree at its pin,
 # with no budget and no uncertainty, so that the same paths can be timed
@@ -107,3 +70,76 @@ close $report
 puts [join $figures \n]
 report_checks -to [get_ports $probe_output] -path_delay min_max -format full_clock_expanded > $view.paths.rpt
 report_checks -from [get_ports $probe_input] -path_delay min_max -format full_clock_expanded >> $view.paths.rpt
+
+# Insertion delay
+# The model above is written without a driving cell, but the mode
+# constraints put one on every input, clock pins included, as sign-off
+# requires. The clocks are measured with it, so that the mean is the one
+# that the hand-off constraints' reference registers were chosen at, 5 to 6
+# ps later than from an ideal edge at the pin.
+source [file dirname $model_sdc]/boundary.tcl
+source /opt/signoff/sdc.tcl
+report_clock_latency -digits 1 > $view.latency.rpt
+
+# Each sink counts at the midpoint of its early and late arrival, as in the
+# clock-tree check. The tree's flip-flops are those below the controller's
+# mux. The controller's own flip-flops ahead of it and the macros' clock pins
+# are counted apart, because the port budgets' mean takes them in too.
+proc clock_source {pin} {
+  set net [[[ord::get_db_block] findITerm [get_full_name $pin]] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      return gate
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return port
+}
+
+set lines [list [format "%-10s %8s %10s %10s %8s %12s %10s %10s" \
+  clock mean_ps controller macro_pins tree_flops earliest_ps latest_ps skew_ps]]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set counts [dict create controller 0 macro 0]
+  set every {}
+  set tree {}
+  foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
+    # Registers behind a closed mux branch are listed too, with another clock
+    if {[lmap other [get_property $pin clocks] {get_name $other}] ne [list $name]} {
+      continue
+    }
+    with_output_to_variable arrivals {report_arrival -digits 3 $pin}
+    if {![regexp "\\($name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $arrivals -> early late]} {
+      error "Hand-off: no rising $name arrival at [get_full_name $pin]"
+    }
+    set midpoint [expr {($early + $late) / 2.0}]
+    lappend every $midpoint
+    if {[[[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      dict incr counts macro
+    } elseif {[clock_source $pin] eq "port"} {
+      dict incr counts controller
+    } else {
+      lappend tree $midpoint
+    }
+  }
+  if {[llength $tree] == 0} {
+    error "Hand-off: clock $name reaches no flip-flop below its mux"
+  }
+
+  # The budgets' mean must be the average of exactly these sinks
+  set mean [mean_clock_arrival $name]
+  set own [expr {[tcl::mathop::+ {*}$every] / [llength $every]}]
+  if {abs($own - $mean) > 0.05} {
+    error [format "Hand-off: %s mean arrival %.2f ps over %d sinks, the port budgets' helper %.2f ps" \
+      $name $own [llength $every] $mean]
+  }
+  set earliest [tcl::mathfunc::min {*}$tree]
+  set latest [tcl::mathfunc::max {*}$tree]
+  lappend lines [format "%-10s %8.1f %10d %10d %8d %12.1f %10.1f %10.1f" $name $mean \
+    [dict get $counts controller] [dict get $counts macro] [llength $tree] $earliest $latest [expr {$latest - $earliest}]]
+}
+set report [open $view.clocks.rpt w]
+puts $report [join $lines \n]
+close $report
+puts [join $lines \n]

@@ -124,12 +124,14 @@ foreach {flop_name pin} [list u_launch $input_pin u_capture $output_pin] {
 set period 941
 set mean_arrival ""
 set file [open $block_clocks]
-foreach line [split [read $file] \n] {
-  if {[lindex $line 0] eq "clk_tree"} {
-    set mean_arrival [lindex $line 3]
+set rows [split [read $file] \n]
+close $file
+set column [lsearch -exact [lindex $rows 0] mean_ps]
+foreach line $rows {
+  if {[lindex $line 0] eq "clk_tree" && $column >= 0} {
+    set mean_arrival [lindex $line $column]
   }
 }
-close $file
 judge [string is double -strict $mean_arrival] "clk_tree mean arrival '$mean_arrival' ps from $block_clocks"
 create_clock -name clk_tree -period $period [get_ports clk]
 set_clock_latency $mean_arrival [get_pins {u_launch/CLK u_capture/CLK}]
