@@ -130,46 +130,53 @@ glitch-free mux at the root of its tree (controller A for ``clk_tree``,
 controller B for ``clk_noc``, the register-port mux for ``clk_reg``). In
 functional mode ``scan_clk`` still clocks the select flip-flops on the test
 side of the muxes, so it is timed as part of ``clk_reg``, which has the same
-10 ns period. The insertion below is the arrival at the domain's rising
-flip-flops, counted from the clock pin with the clock ideal there, in
-functional mode with the 5% derates. Each corner gives the earliest, the
-mean and the latest arrival. The earliest sinks are the controllers' own
-flip-flops beside the pins, ahead of the muxes.
+10 ns period.
+
+Each ``cru_CORNER.clocks.rpt`` gives the clocks in functional mode with the
+5% derates, counted from an ideal edge at the input of the BUFx4 that the
+mode constraints put on every input, clock pins included. Each sink counts at
+the midpoint of its early and late arrival. The mean is the one that the port
+budgets count from, which is the mean that the hand-off constraints chose
+their reference registers at. It averages every rising-edge register clock
+pin of the clock: the flip-flops below the controller's mux, the
+controller's own flip-flops on the pin's net ahead of the mux, and the
+macros' clock pins. The earliest, latest and skew are taken over the
+flip-flops below the mux alone, the same sinks that the clock-tree check
+counts.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Flops
-     - Slow (ps)
+     - Sinks (mux, controller, macro)
+     - Slow mean, earliest, latest, skew (ps)
      - Typical (ps)
      - Fast (ps)
    * - ``clk_tree``
-     - 32,490
-     - 19.9, 247.9, 281.6
-     - 15.5, 193.1, 220.0
-     - 13.1, 164.6, 188.2
+     - 32,475, 6, 9
+     - 253.7, 247.0, 261.4, 14.4
+     - 196.7, 191.4, 202.6, 11.3
+     - 167.2, 160.5, 173.3, 12.8
    * - ``clk_noc``
-     - 686
-     - 19.6, 119.9, 135.4
-     - 15.3, 92.3, 104.1
-     - 12.8, 77.7, 87.8
+     - 679, 6, 1
+     - 125.2, 124.5, 129.0, 4.5
+     - 95.7, 94.9, 99.4, 4.5
+     - 80.1, 79.2, 83.9, 4.7
    * - ``clk_reg``
-     - 115
-     - 102.8, 111.8, 121.7
-     - 78.2, 84.9, 92.7
-     - 64.5, 70.1, 76.8
+     - 115, 0, 0
+     - 117.9, 116.7, 119.4, 2.8
+     - 88.7, 87.8, 90.2, 2.4
+     - 72.8, 72.1, 74.5, 2.4
 
 The port budgets of the specification count from the mean arrival of the
 port's clock at the block's registers. For the link ports to keep their
-612 ps, the link layer's registers must be clocked at that mean, 247.9 ps
-after the ``clk_tree`` pin at the slow corner. The hand-off constraints
-place each budget at a reference register that lies at the sign-off helper's
-mean arrival, which is 5 to 6 ps later than the mean in this table (253.7,
-125.2 and 117.9 ps for the three clocks in the functional mode at the slow
-corner, from the read-back on the layout of commit ebe636f). The table
-averages the domain's rising flip-flops, the helper measures in its own way,
-and the difference has not been traced further. A top that balances its tree to
+612 ps, the link layer's registers must be clocked at that mean, 253.7 ps
+after the edge at the BUFx4's input at the slow corner. The six controller
+flip-flops sit about 27 ps after that edge, and they pull the ``clk_noc``
+mean 0.9 ps below the mean of its tree. From an ideal edge at the pin itself,
+without the BUFx4, every figure is 5.4 to 6.1 ps earlier at the slow corner
+(247.9 ps for the ``clk_tree`` mean) and 2.4 to 2.8 ps earlier at the fast
+one, which is how the timing views count. A top that balances its tree to
 the block should take the reference register's arrival from the hand-off
 file. The timing views also give
 minimum and maximum clock tree path arcs on every clock pin, which a top's
@@ -348,34 +355,37 @@ the layout of commit ebe636f the paths gave these slacks:
      - Hold margin (ps)
    * - slow
      - into ``link0_rx_data[0]``
-     - 624.3
-     - 182.5
-     - 85.9
-     - 117.5
+     - 618.5
+     - 188.3
+     - 80.1
+     - 123.3
    * - slow
      - out of ``link0_tx_data[0]``
-     - 720.1
-     - 79.4
-     - 136.9
-     - 92.8
+     - 725.9
+     - 73.6
+     - 142.7
+     - 87.0
    * - fast
      - into ``link0_rx_data[0]``
-     - 772.8
-     - 71.4
-     - 196.3
-     - 41.3
+     - 770.2
+     - 74.0
+     - 193.7
+     - 43.9
    * - fast
      - out of ``link0_tx_data[0]``
-     - 813.4
-     - 32.4
-     - 216.5
-     - 41.0
+     - 816.0
+     - 29.8
+     - 219.1
+     - 38.4
 
 The margin is what the same path leaves once the link layer takes its
 612 ps budget from the mean arrival. It is not a sign-off figure. The top's
 clock is ideal, so its latency carries no derate and no common-path credit,
 the input is driven by the kit flip-flop and not the boundary's BUFx4, and
-only one bit of link 0 is timed. In the read-back of ``cru_func.sdc`` at the
+only one bit of link 0 is timed. The flip-flops take the mean measured with
+the BUFx4 on ``clk_tree``, but the block's pin has no driver in this top, so
+they are clocked 5.8 ps (slow) and 2.6 ps (fast) later than the block's own
+mean there. In the read-back of ``cru_func.sdc`` at the
 slow corner the block's worst link port slacks are 54.3 ps into the inputs
 and 79.5 ps out of the outputs.
 
@@ -468,12 +478,31 @@ the two levels must share the 3% between them.
 Estimates
 ---------
 
-The macros have one typical Liberty view, which every corner uses under a
-10% derate. The port arcs of the views pass through no macro, because every
-port is registered at its pin, but the minimum-period arcs and every
-internal path through a link buffer, a stream buffer or a route table rest
-on that view. At the slow and fast corners they are estimates, as is every
-slack of the routed block.
+The macros have one typical Liberty view, which every corner uses. We
+assume that a macro's clock-to-output, setup and hold scale from typical to
+each corner as the kit's flip-flops do (``scripts/flop_corner_scaling.py``),
+and never by less than 10%. At the slow corner the clock-to-output is
+derated by 1.5, setup by 1.75 and hold by 1.5, and at the fast corner the
+early clock-to-output by 0.7. Every other arc keeps the 10%. A session that
+holds both corners in one mode, as the flow does, takes the stricter
+corner's factor for each arc.
+
+The port arcs of the views pass through no macro, because every port is
+registered at its pin, but the minimum-period arcs and every internal path
+through a link buffer, a stream buffer or a route table rest on that view.
+At the slow and fast corners they are estimates, as is every slack of the
+routed block. The worst macro slacks of the release 1.0 layout, measured in
+functional mode with one corner's libraries and parasitics per session, are
+listed below. Each was measured with these derates.
+
+========  ==========================  ==========================
+corner    launched by a macro (ps)    captured by a macro (ps)
+========  ==========================  ==========================
+SS setup  +83.2 (route table)         +167.9 (route table address)
+SS hold   +189.5 (injection buffer)   +66.9 (link 2 buffer enable)
+FF setup  +412.7 (route table)        +518.5 (route table address)
+FF hold   +139.0 (injection buffer)   +9.2 (link 1 buffer data)
+========  ==========================  ==========================
 
 Building the views
 ------------------
