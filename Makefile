@@ -242,9 +242,12 @@ test: signoff-bench bench-capture occ-tb prove-mutants check-reset-x check-cases
 .PHONY: signoff
 FINAL_CHECKS := SCAN_NETLIST=$(ROUTE_DIR)/$(TOP).v RESET_X_NETLIST=$(ROUTE_DIR)/$(TOP).v VT_DESIGN=$(ROUTE_DIR)/$(TOP).def
 SIGNOFF_CORES ?= 4
+# --record after a change that moves the main figures on purpose
+SIGNOFF_FLAGS ?=
 
 # Every own check runs, on the final layout, even after one fails. A failure
-# is accepted only while signoff/pending lists its key.
+# is accepted only while signoff/pending lists its key. With nothing listed,
+# the sign-off runs with its release bars.
 signoff: $(ROUTE_DIR)/$(TOP).gds
 	status=0; \
 	scripts/listed.sh floorplan $(MAKE) check-floorplan check-floorplan-fault || status=1; \
@@ -256,7 +259,11 @@ signoff: $(ROUTE_DIR)/$(TOP).gds
 	scripts/listed.sh down_latency $(MAKE) check-down-latency || status=1; \
 	scripts/listed.sh mutant_proofs $(MAKE) prove-mutants || status=1; \
 	scripts/listed.sh check_cases $(MAKE) check-cases || status=1; \
-	$(SIGNOFF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	scripts/listed.sh pulse_width $(MAKE) check-pulse-width check-pulse-width-fault || status=1; \
+	release=""; \
+	if [ ! -s signoff/pending ]; then release=--release; fi; \
+	echo "sign-off: signoff run $${release:-without --release, signoff/pending lists open items}"; \
+	$(SIGNOFF) -j $(SIGNOFF_CORES) $$release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status
 
 # The README's picture: the routed layout, scaled down to 400 pixels and 16

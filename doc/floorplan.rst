@@ -16,7 +16,7 @@ Outline
 
 Since the RTL freeze the outline is fixed: it is the block's contract with
 the top, and the sign-off limits hold its area as a goal (at most
-45,460 um2). The die is 168.534 by 269.730 um (aspect 1.6004, 45,459.7 um2),
+45,460 um2). The die is 168.534 by 269.730 um (aspect 1.6004, 45,458.7 um2),
 the core 3,081 sites by 991 rows (166.374 by 267.570 um) with its origin at
 1.08 um in both directions. The flow settings hold these figures, and the
 floorplan stage stops if core and margin do not fill the die. The floorplan

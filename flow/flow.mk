@@ -182,3 +182,26 @@ check-scan-enable-fault: $(SCAN_ENABLE_INPUTS)
 	  $(PNR) flow/report_scan_enable.tcl > $(ROUTE_DIR)/scan_enable_fault.log 2>&1; then \
 	  echo "report_scan_enable passed a window of 100 ps" >&2; exit 1; fi
 	grep -q '^FAIL scan_en' $(ROUTE_DIR)/scan_enable_fault.log
+
+# Narrowest clock phases at the controller outputs in every mode and corner,
+# and its fault case, in which controller B's test-clock OR is the weakest
+# NOR of the kit and drives 5 fF more wire
+.PHONY: check-pulse-width check-pulse-width-fault
+PULSE_WIDTH_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef flow/report_pulse_width.tcl flow/settings.tcl $(CONSTRAINT_FILES)
+PULSE_WIDTH_CHECK := ROUTE_DIR=$(ROUTE_DIR) USE_SLVT=$(USE_SLVT) PULSE_WIDTH_TIMER="$(PNR)"
+
+$(ROUTE_DIR)/pulse_width.pass: $(PULSE_WIDTH_INPUTS)
+	rm -f $@
+	$(PULSE_WIDTH_CHECK) $(PNR) flow/report_pulse_width.tcl > $(ROUTE_DIR)/pulse_width.log 2>&1 \
+	  || { grep -E '^(FAIL|CHECK|Error)' $(ROUTE_DIR)/pulse_width.log >&2; exit 1; }
+	grep -E '^CHECK pulse_width PASS' $(ROUTE_DIR)/pulse_width.log > $@
+
+check-pulse-width: $(ROUTE_DIR)/pulse_width.pass
+
+check-pulse-width-fault: $(PULSE_WIDTH_INPUTS)
+	if $(PULSE_WIDTH_CHECK) PULSE_WIDTH_FAULT="u_occ_noc 1 NOR2xp33_ASAP7_75t_R 5" \
+	  PULSE_WIDTH_REPORT=$(ROUTE_DIR)/pulse_width_fault.rpt \
+	  $(PNR) flow/report_pulse_width.tcl > $(ROUTE_DIR)/pulse_width_fault.log 2>&1; then \
+	  echo "report_pulse_width passed a weak, loaded OR in controller B" >&2; exit 1; fi
+	grep -q '^FAIL capture slow u_occ_noc: the low phase' $(ROUTE_DIR)/pulse_width_fault.log
+	grep -q '^CHECK pulse_width FAIL' $(ROUTE_DIR)/pulse_width_fault.log
