@@ -75,19 +75,58 @@ netlist). On the routed netlist of commit ebe636f every pulse count came
 out right five times on each controller, and every phase was 49.9% to
 50.1% of its period. The same run with ``scan_en`` lowered while
 ``scan_clk`` is high failed with runt phases and wrong counts, as it must.
-The runs are at zero delay. Zero delay cannot show a pulse narrowed by the
-cells. In the closing sign-off run (commit d00a48a) the narrowest phase at
-a controller's own cells was 390.5 ps at the slow corner (42.9% of
-``clk_noc``, at the test-side flip-flops of controller B's mux) and
-424.0 ps at the fast corner (46.6%). The clock-gating checks of the muxes'
-AND gates had at least 303.8 ps of setup slack and 82.5 ps of hold slack at
-the slow corner and 370.4 ps and 36.2 ps at the fast corner, in every mode.
-These widths are taken with the 5% derates on both edges. At the domains'
-flip-flops the narrowest phase was 390.4 ps of ``clk_tree`` (41.5%) and
-385.7 ps of ``clk_noc`` (42.4%) at the slow corner, and 45.5% and 46.4% at
-the fast corner. The sign-off's pulse-width items, which hold the cells to
-their libraries' minimum widths, passed. No check of the project holds the
-tree's narrowing to the 45% that the controllers emit.
+The runs are at zero delay, which cannot show a pulse narrowed by the cells.
+``make check-pulse-width`` measures the narrowest high and low phase at each
+controller's output, and at the flip-flops of its domain, in every mode at
+the slow and at the fast corner, one session each. Both edges of a phase are
+taken on the same side (early with early, late with late) with the 5%
+derates, and no library minimum width is subtracted. It fails if an output
+falls under 45% of its clock's period, and its fault case, with controller
+B's test-clock OR made the kit's weakest NOR and loaded with 5 fF more, fails
+at 43.9%. On the layout of commit c0e7b72 the narrowest phases were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Controller outputs
+     - Domains' flip-flops
+   * - func, SS
+     - 49.2% (both)
+     - 48.0% ``clk_tree``, 48.6% ``clk_noc``
+   * - capture, SS
+     - 48.7% A, 48.6% B
+     - 47.5% ``clk_tree``, 48.0% ``clk_noc``
+   * - func and capture, FF
+     - 49.5% at worst
+     - 48.5% at worst
+   * - shift, SS and FF
+     - 49.8% at worst
+     - 49.8% at worst
+
+Every phase lost is a low phase, because the cells' falling delay is longer
+than their rising delay. On the release 1.0 layout in capture at SS the
+controller's mux output (AO21x2) took 8.4 ps of the low phase, the port
+buffer 2.6 ps, the two inverting NOR stages of the OR and the mux's AND
+cancelled to 0.7 ps, and each level of the tree took 1.4 to 3.1 ps. Without
+the derates the losses move by 0.5 ps or less. A smaller mux output cell
+(AO21x1) would win 3.3 ps and a larger port buffer 1.9 ps. Neither was
+taken, since both outputs hold 45% by more than 3.6 points.
+
+The 390.5 ps (42.9% of ``clk_noc``), 390.4 ps and 385.7 ps that the notes of
+release 1.0 gave as the narrowest phases are the sign-off's pulse-width
+slack, which is the phase less the flip-flop's minimum width in its library.
+At ``u_occ_noc.u_mux.test_on`` the phase is 451.1 ps and the minimum 60.6 ps.
+The timer's own pulse-width report opens a phase on its late edge and closes
+it on the early one. Its common-path credit is the smaller of the rise and
+fall spreads at the pin, so it keeps part of the derate on both edges and
+reads narrower (45.7% at ``u_eject.axis_tdata[24]`` on the release 1.0
+layout). Its figures are not the check's.
+
+The clock-gating checks of the muxes' AND gates had at least 303.8 ps of
+setup slack and 82.5 ps of hold slack at the slow corner and 370.4 ps and
+36.2 ps at the fast corner, in every mode, in the closing sign-off run of
+release 1.0 (commit d00a48a).
 
 Tester protocol
 ~~~~~~~~~~~~~~~

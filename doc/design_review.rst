@@ -116,3 +116,45 @@ No requirement was eased. The last column names the testbench run
      - serious
      - 53 down credits and FIFO words. Found by the workload run.
      - ``workload``, ``bench_down_mbps``
+
+Hand-off review
+---------------
+
+Release 1.0 was read again as a team taking the block over for integration
+would read it. The findings are below, each with the change on main and the
+check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The top reads ``cru_shift.sdc`` into a timer that passes no rising edge through a clock gate held open. ``scan_en`` at 1 on its port holds both shift gates open, so the tree and stream flip-flops get no rising ``scan_clk`` and shift hold between the domains goes untimed without an error.
+     - serious
+     - Shift holds the scan flip-flops' SE pins at 1 and leaves the port to be timed. The flow and the clock-tree check no longer free ``scan_en``.
+     - Hand-off read-back's unclocked count in every mode and corner, and its fault case with both shift gates shut
+   * - H2
+     - The flow's sessions read the three modes together, so capture's ``scan_clk`` budgets were placed from a register chosen with shift's ``scan_clk`` in view and repaired against constraints that no sign-off session reads.
+     - moderate
+     - Each mode's file is read while the other modes' clock ports are held low, so it chooses its reference registers from its own clocks.
+     - Hand-off read-back against the final stage in all three modes at both corners
+   * - H3
+     - The controllers' pulse width was shown only at zero delay, and the notes quoted the sign-off's pulse-width slack as if it were the phase.
+     - moderate
+     - An own check of the narrowest phase at each controller's output in every mode and corner, with the derates.
+     - ``make check-pulse-width`` and its fault case
+   * - H4
+     - The typical-only macros were derated by 10% at both corners, while the kit's flip-flops are about 1.5 times slower at SS and 0.7 times at FF than at typical.
+     - moderate
+     - The macros' clock-to-output, setup and hold scale per corner as the kit's flip-flops do, never by less than 10%.
+     - Sign-off slack at both corners; macro slacks in the integration notes
+   * - H5
+     - The hand-off clock table gave a mean 5 to 6 ps ahead of the budgets' reference registers and a latest arrival taken at a macro pin, so a top balanced to it would be off.
+     - moderate
+     - The table is measured with the port drive of the mode constraints, over the flip-flops below each controller's mux, and its mean is checked against the budgets' helper.
+     - ``make handoff`` (clock table), ``make handoff-trial``

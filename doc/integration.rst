@@ -142,7 +142,8 @@ pin of the clock: the flip-flops below the controller's mux, the
 controller's own flip-flops on the pin's net ahead of the mux, and the
 macros' clock pins. The earliest, latest and skew are taken over the
 flip-flops below the mux alone, the same sinks that the clock-tree check
-counts.
+counts. The table is from ``make handoff`` on the layout of commit c0e7b72
+(runs/release_1_0_1_progress.rst).
 
 .. list-table::
    :header-rows: 1
@@ -154,29 +155,28 @@ counts.
      - Fast (ps)
    * - ``clk_tree``
      - 32,475, 6, 9
-     - 253.7, 247.0, 261.4, 14.4
-     - 196.7, 191.4, 202.6, 11.3
-     - 167.2, 160.5, 173.3, 12.8
+     - 251.8, 246.1, 258.1, 11.9
+     - 195.8, 191.4, 200.5, 9.2
+     - 166.5, 162.0, 171.4, 9.3
    * - ``clk_noc``
      - 679, 6, 1
-     - 125.2, 124.5, 129.0, 4.5
-     - 95.7, 94.9, 99.4, 4.5
-     - 80.1, 79.2, 83.9, 4.7
+     - 122.0, 119.2, 127.1, 7.9
+     - 92.8, 90.8, 97.1, 6.4
+     - 77.3, 75.6, 81.2, 5.6
    * - ``clk_reg``
      - 115, 0, 0
-     - 117.9, 116.7, 119.4, 2.8
-     - 88.7, 87.8, 90.2, 2.4
-     - 72.8, 72.1, 74.5, 2.4
+     - 127.3, 126.1, 128.7, 2.5
+     - 95.1, 94.0, 97.0, 2.9
+     - 77.9, 76.5, 79.9, 3.4
 
 The port budgets of the specification count from the mean arrival of the
 port's clock at the block's registers. For the link ports to keep their
-612 ps, the link layer's registers must be clocked at that mean, 253.7 ps
+612 ps, the link layer's registers must be clocked at that mean, 251.8 ps
 after the edge at the BUFx4's input at the slow corner. The six controller
 flip-flops sit about 27 ps after that edge, and they pull the ``clk_noc``
-mean 0.9 ps below the mean of its tree. From an ideal edge at the pin itself,
-without the BUFx4, every figure is 5.4 to 6.1 ps earlier at the slow corner
-(247.9 ps for the ``clk_tree`` mean) and 2.4 to 2.8 ps earlier at the fast
-one, which is how the timing views count. A top that balances its tree to
+mean 0.9 ps below the mean of its tree on the release 1.0 layout. From an ideal edge at the pin itself,
+without the BUFx4, every figure was 5.4 to 6.1 ps earlier at the slow corner
+and 2.4 to 2.8 ps earlier at the fast one on the release 1.0 layout, which is how the timing views count. A top that balances its tree to
 the block should take the reference register's arrival from the hand-off
 file. The timing views also give
 minimum and maximum clock tree path arcs on every clock pin, which a top's
@@ -268,13 +268,13 @@ parasitics. A mode passes at a corner when all of the following hold:
 
 - The file reads without a warning or an error.
 - Both readings have the same clocks.
+- In both readings, a clock's active edge reaches every one of the 33,303
+  register clock pins.
 - Every reference register is reached by its clock and lies within 1 ps of
   the clock's mean arrival at that corner, or at most 1 ps farther from it
   than the register that the project's constraints pick there.
 - The worst setup and hold slack of every clock and path group is within
-  1 ps of the reference. In the functional mode the reference is the final
-  stage's figure. In shift and capture it is the project's constraints,
-  read in the same session, for the reasons below.
+  1 ps of the final stage's figure for that mode and corner.
 
 The worst port slacks of each clock are printed beside those of the project's
 constraints but are not judged. Two registers at the same mean arrival can
@@ -284,46 +284,35 @@ On the layout of commit ebe636f the ``clk_tree`` outputs came out 4.1 ps
 apart in capture at the slow corner, with both registers within 0.01 ps of
 the mean.
 
-The first read-back, on the layout of commit ebe636f, failed the capture
-file at both corners. It tied the budgets of the register and test ports to
-``gen_link[4].u_rx.u_down_fifo.store[18][12]``, a register of the
-``clk_tree`` domain that ``scan_clk`` does not reach in capture, and their
-slacks differed from those of the project's constraints by 79 to 151 ps.
-The writer read the three modes into one session, and in such a session the
-sign-off helper that measures a clock's mean arrival takes every scene that
-has a clock of that name, so shift's ``scan_clk``, which reaches every
-register, took part in the choice for capture. Each file is now written
-from a session that holds its own mode alone, and capture ties these
-budgets to ``u_reg_port.pin_addr[2]``.
-
-The final stage of the flow still times the three modes in one session, so
-its capture figures for ``scan_clk`` carry the same fault: 5,254.0 ps of
-setup slack at the slow corner where the capture file and the project's
-constraints read alone give 5,400.1 ps. That is why capture is judged
-against the project's constraints. The flow's capture budgets on the
-register and test ports (4 ns on a 10 ns clock) were therefore placed from
-the wrong register during repair. The sign-off command times each mode
-alone, so its figures are not affected. Reading the modes into the flow's
-sessions one at a time, or capture ahead of shift, changes the layout's
-inputs and is left to the next layout run. The flow frees ``scan_en`` in
-shift, so the final stage's shift figures are not comparable either.
-
-With the writer fixed, every mode passed at both corners on the layout of
-commit ebe636f with the writer of one mode a session, and every clock and
-path group was within 0.2 ps of its reference. A budget tied to a register
-elsewhere in the tree moves the figures by tens of ps or more.
+The files are written one mode a session. The sign-off helper that measures
+a clock's mean arrival takes every scene that has a clock of that name, so
+in a session of several modes shift's ``scan_clk``, which reaches every
+register, took part in the choice for capture. On the layout of commit
+ebe636f that tied capture's register and test port budgets to a ``clk_tree``
+register, 79 to 151 ps off. The flow's own sessions hold all three modes,
+and read each mode's file while the modes read before it have their clock
+ports held low, so each file chooses its reference registers from its own
+clocks alone. Read that way into one session on the layout of release 1.0,
+the three files picked the same reference registers as the hand-off files
+written one mode a session. On the layout of commit 5a2cb2b every mode
+passed the read-back at both corners against the final stage, each clock and
+path group within 1 ps.
 
 ``make check-handoff-readback-fault`` makes two faulty copies of
 ``cru_func.sdc``, one with the link reference register renamed and one with
-the link budgets tied to the stream reference register, and requires the
-read-back to fail on both. It failed on the first at the unmatched pin
-(STA-0363) and on the second at a reference register that ``clk_tree`` does
-not reach.
+the link budgets tied to the stream reference register, and a copy of
+``cru_shift.sdc`` with both shift gates held shut. The read-back must fail on
+all three. It failed on the first at the unmatched pin (STA-0363), on the
+second at a reference register that ``clk_tree`` does not reach, and on the
+third with 33,168 of the 33,303 register clock pins unclocked.
 
-The flow frees ``scan_en`` in shift, because the timer passes no rising edge
-through a clock gate whose enable is held at 1. ``cru_shift.sdc`` holds it
-at 1 as the mode does, so a timer of that kind leaves the tree and stream
-domains unclocked in shift.
+Shift holds the scan flip-flops' SE pins at 1, not the ``scan_en`` port.
+``scan_en`` is the enable of both shift gates, and some timers pass no rising
+edge through a clock gate whose enable is held at 1. With the constant on the
+port, as in release 1.0, a stand-alone OpenSTA session at the fast corner
+reached the tree's flip-flops with the falling edge of ``scan_clk`` only.
+``scan_en`` is then timed in shift into the shift gates' enables and the
+controllers' synchronizers, against its 4 ns budget.
 
 Trying the views
 ----------------
