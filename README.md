@@ -149,6 +149,16 @@ Known weaknesses, listed here and not failing a check:
   10% at both corners. Main scales their clock-to-output, setup and hold as
   the kit's flip-flops scale to each corner, which is an assumption, and the
   kit has no layout for them.
+  A session that holds both corners in one mode takes the stricter factor
+  of each arc, so the flow, and the hand-off constraints that are written
+  from such a session, are pessimistic on macro paths (hold at FF, early
+  delay at SS). The macro slack table of doc/integration.rst was measured
+  on the release 1.0 layout by a script that is not committed, and is to be
+  measured again on main's layout.
+- On main's layout the worst hold is +6.2 ps (capture, FF, a register port
+  input), 2.4 ps less than release 1.0's, because the flow now repairs the
+  register port budgets that capture itself places. It is met, and an ECO
+  hold margin on those inputs would win it back.
 - The hand-off clock table of release 1.0 gives the clock means from an
   ideal edge at the pin, 5 to 6 ps ahead of the mean that its port budgets
   use, and an earliest and latest taken at a controller flip-flop and a
