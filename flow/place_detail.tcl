@@ -5,20 +5,26 @@ open_stage scan_stitch
 run_hook place_detail
 
 # Buffers and repair
-# The functional constraints hold scan_en at 0, which keeps a constant port
-# out of the port buffers and of the load and slew repair. It is freed for
-# them, so that its buffer tree to every scan flop is built here, and held
-# again after.
-with_output_to_variable constant_log {report_constant [get_ports scan_en]}
-set enable_case [regexp -inline {case=[01]} $constant_log]
-if {$enable_case ne ""} {
-  unset_case_analysis [get_ports scan_en]
+# The functional constraints hold scan_en, test_mode and the scan inputs
+# constant, which keeps those ports out of the port buffers and of the load
+# and slew repair. They are freed for them, so that scan_en's buffer tree to
+# every scan flop is built here and every scan input gets its port buffer,
+# and held again after. The layout of commit c0e7b72 left scan_in[59] with
+# no buffer at its pin.
+set held_ports {}
+foreach port [get_ports {scan_en test_mode scan_in*}] {
+  with_output_to_variable constant_log {report_constant $port}
+  set port_case [regexp -inline {case=[01]} $constant_log]
+  if {$port_case ne ""} {
+    lappend held_ports $port [string index $port_case end]
+    unset_case_analysis $port
+  }
 }
 estimate_parasitics -placement
 buffer_ports
 repair_design
-if {$enable_case ne ""} {
-  set_case_analysis [string index $enable_case end] [get_ports scan_en]
+foreach {port value} $held_ports {
+  set_case_analysis $value $port
 }
 
 # The chains load every QN with one more pin and wire, and the port buffers
