@@ -47,6 +47,25 @@ capture's register port budgets from the register that capture alone
 chooses, so its hold repair worked to the same budget as the sign-off and
 stopped closer to it. Functional hold at FF is +8.6 ps (release 1.0: +8.9).
 
+Sign-off timing group
+---------------------
+
+``signoff run signoff/cru.toml --only timing -j 4`` on this layout passed
+corners (14 of 14), parasitics (3 of 3) and slack (75 of 75). It failed one
+electrical item::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[59]
+
+The functional constraints hold the scan inputs constant, and the port
+buffering passes constant inputs by. On release 1.0 every scan input still
+had a buffer at its pin, because shift's repair, which timed the functional
+paths with ``scan_en`` free, had placed one there. Commit 9d86f87 frees the
+constant test inputs for the port buffers as ``scan_en`` already was, and on
+its placement ``scan_in[59]``, ``test_mode`` and ``scan_en`` each drive a
+port buffer. The checks sdc, clocks, constrained and exceptions of the group
+had not ended when this record was written.
+
 Own checks on this layout
 -------------------------
 

@@ -26,9 +26,11 @@ measured, with the run that gave the figure.
 Main holds the work towards release 1.0.1 (one reading of the mode
 constraints in every timer, the controllers' pulse widths under timing, the
 macros' corner scaling and one set of clock figures for the top). Its layout
-differs from release 1.0, it has passed the project's own checks and the
-hand-off read-back (runs/release_1_0_1_progress.rst), and its whole sign-off
-has not been run yet. Until it is, release 1.0 is the one to integrate.
+differs from release 1.0. The layout of commit c0e7b72 passed the project's
+own checks and the hand-off read-back, and the sign-off's timing group found
+one scan input without a port buffer, which commit 9d86f87 mends
+(runs/release_1_0_1_progress.rst). The whole sign-off of main has not been
+run yet. Until it is, release 1.0 is the one to integrate.
 
 ## Targets and results
 
