@@ -58,9 +58,10 @@ electrical item::
             fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[59]
 
 The functional constraints hold the scan inputs constant, and the port
-buffering passes constant inputs by. On release 1.0 every scan input still
-had a buffer at its pin, because shift's repair, which timed the functional
-paths with ``scan_en`` free, had placed one there. Commit 9d86f87 frees the
+buffering passes constant inputs by. On release 1.0 every scan input had a
+buffer at its pin (the same item passed). The likely source is the repair
+in shift, which timed those inputs with ``scan_en`` free; that was not
+traced. Commit 9d86f87 frees the
 constant test inputs for the port buffers as ``scan_en`` already was, and on
 its placement ``scan_in[59]``, ``test_mode`` and ``scan_en`` each drive a
 port buffer. The checks sdc, clocks, constrained and exceptions of the group
