@@ -67,6 +67,15 @@ its placement ``scan_in[59]``, ``test_mode`` and ``scan_en`` each drive a
 port buffer. The checks sdc, clocks, constrained and exceptions of the group
 had not ended when this record was written.
 
+``make gds`` of commit 9d86f87 (the same flow, 27 min) routed a layout whose
+final stage is met in every mode and corner but with less setup room: the
+worst setup is +28.7 ps (capture, SS, ``clk_tree``; c0e7b72: +51.1) and
+functional +31.1 ps (c0e7b72: +63.8), the worst hold +6.2 ps (capture, FF,
+``scan_clk``, unchanged). Before the ECO stage shift hold at FF was -4.2 ps,
+and the ECO stage repaired it to +10.0 ps. Why the port buffers on the 64
+scan inputs and ``test_mode`` cost 22 ps of ``clk_tree`` setup was not
+traced, and no own check or sign-off check has run on this layout.
+
 Own checks on this layout
 -------------------------
 

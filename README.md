@@ -28,7 +28,9 @@ constraints in every timer, the controllers' pulse widths under timing, the
 macros' corner scaling and one set of clock figures for the top). Its layout
 differs from release 1.0. The layout of commit c0e7b72 passed the project's
 own checks and the hand-off read-back, and the sign-off's timing group found
-one scan input without a port buffer, which commit 9d86f87 mends
+one scan input without a port buffer, which commit 9d86f87 mends. The
+layout of 9d86f87 meets timing in the flow with less setup room (+28.7 ps
+against +51.1 ps), untraced and not yet checked
 (runs/release_1_0_1_progress.rst). The whole sign-off of main has not been
 run yet. Until it is, release 1.0 is the one to integrate.
 
