@@ -65,7 +65,7 @@ traced. Commit 9d86f87 frees the
 constant test inputs for the port buffers as ``scan_en`` already was, and on
 its placement ``scan_in[59]``, ``test_mode`` and ``scan_en`` each drive a
 port buffer. The checks sdc, clocks, constrained and exceptions of the group
-had not ended when this record was written.
+had not ended when the layout of commit 9d86f87 replaced the files, and the run was stopped.
 
 ``make gds`` of commit 9d86f87 (the same flow, 27 min) routed a layout whose
 final stage is met in every mode and corner but with less setup room: the
