@@ -205,3 +205,26 @@ check-pulse-width-fault: $(PULSE_WIDTH_INPUTS)
 	  echo "report_pulse_width passed a weak, loaded OR in controller B" >&2; exit 1; fi
 	grep -q '^FAIL capture slow u_occ_noc: the low phase' $(ROUTE_DIR)/pulse_width_fault.log
 	grep -q '^CHECK pulse_width FAIL' $(ROUTE_DIR)/pulse_width_fault.log
+
+# Worst slack of the paths that the memory macros launch or capture, per mode
+# and corner, one session each; the integration notes quote its table
+.PHONY: report-macro-slack
+MACRO_SLACK_INPUTS := $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).spef flow/report_macro_slack.tcl flow/settings.tcl $(CONSTRAINT_FILES)
+
+$(ROUTE_DIR)/macro_slack.rpt: $(MACRO_SLACK_INPUTS)
+	rm -f $@
+	ROUTE_DIR=$(ROUTE_DIR) USE_SLVT=$(USE_SLVT) MACRO_SLACK_TIMER="$(PNR)" \
+	  $(PNR) flow/report_macro_slack.tcl > $(ROUTE_DIR)/macro_slack.log 2>&1 \
+	  || { grep -E '^(FAIL|REPORT|Error)' $(ROUTE_DIR)/macro_slack.log >&2; rm -f $@; exit 1; }
+
+report-macro-slack: $(ROUTE_DIR)/macro_slack.rpt
+
+# Its fault case: a pattern that names no macro must fail every mode and corner
+.PHONY: report-macro-slack-fault
+report-macro-slack-fault: $(MACRO_SLACK_INPUTS)
+	if ROUTE_DIR=$(ROUTE_DIR) USE_SLVT=$(USE_SLVT) MACRO_SLACK_TIMER="$(PNR)" MACRO_SLACK_CELLS=no_such_macro \
+	  MACRO_SLACK_REPORT=$(ROUTE_DIR)/macro_slack_fault.rpt \
+	  $(PNR) flow/report_macro_slack.tcl > $(ROUTE_DIR)/macro_slack_fault.log 2>&1; then \
+	  echo "report_macro_slack passed with no macro" >&2; exit 1; fi
+	test `grep -c '^FAIL .*: no path of kind' $(ROUTE_DIR)/macro_slack_fault.log` -eq 24
+	grep -q '^REPORT macro_slack FAIL' $(ROUTE_DIR)/macro_slack_fault.log
