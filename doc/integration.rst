@@ -480,18 +480,24 @@ The port arcs of the views pass through no macro, because every port is
 registered at its pin, but the minimum-period arcs and every internal path
 through a link buffer, a stream buffer or a route table rest on that view.
 At the slow and fast corners they are estimates, as is every slack of the
-routed block. The worst macro slacks of the release 1.0 layout, measured in
-functional mode with one corner's libraries and parasitics per session, are
-listed below. Each was measured with these derates.
+routed block. The worst macro slacks of the layout of commit 9d86f87 (the
+layout of release 1.0.1, which its sign-off run rebuilt byte for byte) are
+listed below, from ``make report-macro-slack``: one mode and corner a
+session, with that corner's libraries and macro factors, on the flow's
+extraction of the routed layout. Functional and capture mode give the same
+figures; shift mode gives the same hold figures and more setup room.
 
-========  ==========================  ==========================
-corner    launched by a macro (ps)    captured by a macro (ps)
-========  ==========================  ==========================
-SS setup  +83.2 (route table)         +167.9 (route table address)
-SS hold   +189.5 (injection buffer)   +66.9 (link 2 buffer enable)
-FF setup  +412.7 (route table)        +518.5 (route table address)
-FF hold   +139.0 (injection buffer)   +9.2 (link 1 buffer data)
-========  ==========================  ==========================
+========  ============================  =====================================
+corner    launched by a macro (ps)      captured by a macro (ps)
+========  ============================  =====================================
+SS setup  +135.5 (down route table)     +59.6 (down route table address)
+SS hold   +188.9 (injection buffer)     +112.4 (link 0 buffer write enable)
+FF setup  +441.0 (schedule table)       +466.9 (down route table address)
+FF hold   +144.7 (schedule table)       +37.1 (schedule table write data)
+========  ============================  =====================================
+
+Its fault case, ``make report-macro-slack-fault``, names no macro and fails
+all 24 items.
 
 Building the views
 ------------------
