@@ -247,7 +247,9 @@ SIGNOFF_FLAGS ?=
 
 # Every own check runs, on the final layout, even after one fails. A failure
 # is accepted only while signoff/pending lists its key. With nothing listed,
-# the sign-off runs with its release bars.
+# the sign-off runs with its release bars, except in a run with --record,
+# which the sign-off command refuses to combine with them: a release is
+# judged against a record that was committed before it.
 signoff: $(ROUTE_DIR)/$(TOP).gds
 	status=0; \
 	scripts/listed.sh floorplan $(MAKE) check-floorplan check-floorplan-fault || status=1; \
@@ -260,9 +262,10 @@ signoff: $(ROUTE_DIR)/$(TOP).gds
 	scripts/listed.sh mutant_proofs $(MAKE) prove-mutants || status=1; \
 	scripts/listed.sh check_cases $(MAKE) check-cases || status=1; \
 	scripts/listed.sh pulse_width $(MAKE) check-pulse-width check-pulse-width-fault || status=1; \
-	release=""; \
-	if [ ! -s signoff/pending ]; then release=--release; fi; \
-	echo "sign-off: signoff run $${release:-without --release, signoff/pending lists open items}"; \
+	release=""; reason="signoff/pending lists open items"; \
+	case " $(SIGNOFF_FLAGS) " in *" --record "*) reason="a run that renews the record is no release";; \
+	  *) if [ ! -s signoff/pending ]; then release=--release; fi;; esac; \
+	echo "sign-off: signoff run $${release:-without --release, $$reason}"; \
 	$(SIGNOFF) -j $(SIGNOFF_CORES) $$release $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	exit $$status
 
