@@ -74,7 +74,10 @@ functional +31.1 ps (c0e7b72: +63.8), the worst hold +6.2 ps (capture, FF,
 ``scan_clk``, unchanged). Before the ECO stage shift hold at FF was -4.2 ps,
 and the ECO stage repaired it to +10.0 ps. Why the port buffers on the 64
 scan inputs and ``test_mode`` cost 22 ps of ``clk_tree`` setup was not
-traced, and no own check or sign-off check has run on this layout.
+traced at the time. The record of the later sign-off run on this layout
+(runs/signoff_c6bed70.rst, SIGNOFF PASS) reads the worst paths: the loss
+lies in the hold buffers of a link input, which the hold repair at global
+routing placed, and not in a path through the new port buffers.
 
 Own checks on this layout
 -------------------------
@@ -142,8 +145,8 @@ The macros' derates are therefore SS 1.50 late and 0.90 early on delays,
 setup 1.75, hold 1.50; FF 1.10 late and 0.70 early, setup and hold 1.10; TT
 10% on each. The macro slacks in the integration notes were measured on the
 release 1.0 layout with these derates, one corner a session, by a script
-that is not committed; on this layout they come from the sign-off's timing
-sessions above, where no macro path is the worst of its mode.
+that was not committed; on the layout of 9d86f87 they come from ``make
+report-macro-slack`` (commit f935cfc).
 
 Plain OpenSTA on the shift file
 -------------------------------
