@@ -152,9 +152,14 @@ check or run that covers it.
      - The typical-only macros were derated by 10% at both corners, while the kit's flip-flops are about 1.5 times slower at SS and 0.7 times at FF than at typical.
      - moderate
      - The macros' clock-to-output, setup and hold scale per corner as the kit's flip-flops do, never by less than 10%.
-     - Sign-off slack at both corners; macro slacks in the integration notes
+     - Sign-off slack at both corners; ``make report-macro-slack`` (one mode and corner a session) and its fault case, quoted in the integration notes
    * - H5
      - The hand-off clock table gave a mean 5 to 6 ps ahead of the budgets' reference registers and a latest arrival taken at a macro pin, so a top balanced to it would be off.
      - moderate
      - The table is measured with the port drive of the mode constraints, over the flip-flops below each controller's mux, and its mean is checked against the budgets' helper.
      - ``make handoff`` (clock table), ``make handoff-trial``
+   * - H6
+     - The records lagged the layout: the README's weaknesses left out the pulse width, the floorplan notes gave the die area 1 um2 high, ``make signoff`` did not apply the release bars, and the README did not say how to rebuild the signed-off release while the next one was open.
+     - minor
+     - The README lists every open item and names the signed-off release, its commit and how to rebuild it; the floorplan notes give 45,458.7 um2; ``make signoff`` adds ``--release`` when ``signoff/pending`` is empty, except in a run that renews the record, which the sign-off command refuses to combine with it.
+     - The whole ``make signoff`` on a clean clone (runs/)
