@@ -83,7 +83,8 @@ taken on the same side (early with early, late with late) with the 5%
 derates, and no library minimum width is subtracted. It fails if an output
 falls under 45% of its clock's period, and its fault case, with controller
 B's test-clock OR made the kit's weakest NOR and loaded with 5 fF more, fails
-at 43.9%. On the layout of commit c0e7b72 the narrowest phases were:
+at 43.9%. On the layout of commit 9d86f87, in the own checks of the sign-off
+run on a clean clone of commit c6bed70, the narrowest phases were:
 
 .. list-table::
    :header-rows: 1
@@ -92,14 +93,14 @@ at 43.9%. On the layout of commit c0e7b72 the narrowest phases were:
      - Controller outputs
      - Domains' flip-flops
    * - func, SS
-     - 49.2% (both)
-     - 48.0% ``clk_tree``, 48.6% ``clk_noc``
+     - 49.2% A, 49.1% B
+     - 48.1% ``clk_tree``, 48.6% ``clk_noc``
    * - capture, SS
      - 48.7% A, 48.6% B
      - 47.5% ``clk_tree``, 48.0% ``clk_noc``
    * - func and capture, FF
      - 49.5% at worst
-     - 48.5% at worst
+     - 48.4% at worst
    * - shift, SS and FF
      - 49.8% at worst
      - 49.8% at worst

@@ -142,8 +142,9 @@ pin of the clock: the flip-flops below the controller's mux, the
 controller's own flip-flops on the pin's net ahead of the mux, and the
 macros' clock pins. The earliest, latest and skew are taken over the
 flip-flops below the mux alone, the same sinks that the clock-tree check
-counts. The table is from ``make handoff`` on the layout of commit c0e7b72
-(runs/release_1_0_1_progress.rst).
+counts. The table is from ``make handoff`` (commit f935cfc) on the layout of
+commit 9d86f87, which the sign-off run of commit c6bed70 judged
+(runs/signoff_c6bed70.rst).
 
 .. list-table::
    :header-rows: 1
@@ -155,23 +156,23 @@ counts. The table is from ``make handoff`` on the layout of commit c0e7b72
      - Fast (ps)
    * - ``clk_tree``
      - 32,475, 6, 9
-     - 251.8, 246.1, 258.1, 11.9
-     - 195.8, 191.4, 200.5, 9.2
-     - 166.5, 162.0, 171.4, 9.3
+     - 252.1, 246.6, 257.5, 10.8
+     - 196.5, 191.4, 201.4, 10.0
+     - 167.5, 162.0, 172.3, 10.2
    * - ``clk_noc``
      - 679, 6, 1
-     - 122.0, 119.2, 127.1, 7.9
-     - 92.8, 90.8, 97.1, 6.4
-     - 77.3, 75.6, 81.2, 5.6
+     - 122.1, 120.0, 126.2, 6.2
+     - 93.3, 91.9, 96.6, 4.7
+     - 78.0, 76.9, 81.0, 4.0
    * - ``clk_reg``
      - 115, 0, 0
-     - 127.3, 126.1, 128.7, 2.5
-     - 95.1, 94.0, 97.0, 2.9
-     - 77.9, 76.5, 79.9, 3.4
+     - 131.4, 130.1, 132.0, 1.8
+     - 99.2, 97.9, 99.7, 1.8
+     - 82.1, 80.5, 82.8, 2.3
 
 The port budgets of the specification count from the mean arrival of the
 port's clock at the block's registers. For the link ports to keep their
-612 ps, the link layer's registers must be clocked at that mean, 251.8 ps
+612 ps, the link layer's registers must be clocked at that mean, 252.1 ps
 after the edge at the BUFx4's input at the slow corner. The six controller
 flip-flops sit about 27 ps after that edge, and they pull the ``clk_noc``
 mean 0.9 ps below the mean of its tree on the release 1.0 layout. From an ideal edge at the pin itself,
