@@ -20,16 +20,16 @@ The final stage's worst slack per mode and corner, in ps, beside the
 sign-off's timing sessions (``signoff run signoff/cru.toml --only timing -j
 4``, one mode and corner a session, its own extraction):
 
-========  ======  =============  ==============  ============  =============
+========  ======  =============  ===============  ============  ==============
 Mode      Corner  Setup, flow    Setup, sign-off  Hold, flow    Hold, sign-off
-========  ======  =============  ==============  ============  =============
+========  ======  =============  ===============  ============  ==============
 func      SS      +63.8          +56.2            +31.9         +32.2
 func      FF      +179.1         +174.4           +9.5          +8.6
 shift     SS      +605.4         +613.6           +31.9         +32.2
 shift     FF      +751.5         +748.5           +9.5          +9.0
 capture   SS      +51.1          +43.5            +30.9         +28.1
 capture   FF      +172.1         +167.1           +7.5          +6.2
-========  ======  =============  ==============  ============  =============
+========  ======  =============  ===============  ============  ==============
 
 The flow's shift setup figure is its path-delay group, the worst of that
 mode. Hold agrees within 2.8 ps and setup within 8 ps. The flow times with

@@ -124,16 +124,16 @@ Sign-off figures against release 1.0
 Worst slack per mode and corner, in ps, from the sign-off's timing sessions
 (one mode and corner a session), beside the flow's final stage:
 
-========  ======  ===========  =============  ==========  ============  ===========
-Mode      Corner  Setup, flow  Setup, sign-off  Hold, flow  Hold, sign-off  Release 1.0 sign-off
-========  ======  ===========  =============  ==========  ============  ===========
-func      SS      +31.1        +40.5            +29.2       +28.4           +47.6 / +30.6
-func      FF      +174.9       +173.6           +8.7        +7.7            - / +8.9
-shift     SS      +398.2       +399.6           +32.6       +32.3           -
-shift     FF      +670.6       +672.7           +10.0       +9.7            -
-capture   SS      +28.7        +30.0            +25.0       +24.1           +33.8 / -
-capture   FF      +167.7       +166.3           +6.2        +5.1            - / +8.6
-========  ======  ===========  =============  ==========  ============  ===========
+=======  ======  ===========  ===============  ==========  ==============  ==================================
+Mode     Corner  Setup, flow  Setup, sign-off  Hold, flow  Hold, sign-off  Release 1.0 sign-off, setup / hold
+=======  ======  ===========  ===============  ==========  ==============  ==================================
+func     SS      +31.1        +40.5            +29.2       +28.4           +47.6 / +30.6
+func     FF      +174.9       +173.6           +8.7        +7.7            - / +8.9
+shift    SS      +398.2       +399.6           +32.6       +32.3           -
+shift    FF      +670.6       +672.7           +10.0       +9.7            -
+capture  SS      +28.7        +30.0            +25.0       +24.1           +33.8 / -
+capture  FF      +167.7       +166.3           +6.2        +5.1            - / +8.6
+=======  ======  ===========  ===============  ==========  ==============  ==================================
 
 Flow and sign-off agree within 9.4 ps on setup and 1.1 ps on hold in every
 mode and corner. The worst setup is +30.0 ps (capture, SS) and the worst
