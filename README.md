@@ -83,8 +83,8 @@ placement with the floorplan and scan rule check, the equivalence proof of
 the placed netlist, the sign-off command's early check on the placed layout,
 and the SLVT share and scan shift checks. An own check that fails is
 accepted only while `signoff/pending` lists it with its reason. On this
-machine, from a clean clone with an empty HOME, it took 29 minutes 6 seconds (commit
-9d86f87).
+machine, from a clean clone with an empty HOME, it took 27 minutes 50 seconds (commit
+9f87330).
 
 `make model` runs the protocol models (outside CI). `make cts route final
 gds` continue the layout, and `make handoff` writes the hand-off views, reads
