@@ -36,8 +36,38 @@ unset_case_analysis $test_ports
 repair_design
 report_check_types -max_slew -max_capacitance -violators
 set_case_analysis 0 $test_ports
-repair_timing -setup -setup_margin 0
+
+# Setup is repaired to a margin of 40 ps. On the layout of commit 9d86f87
+# the functional setup at SS had fallen 7 ps against release 1.0, on an
+# adder path inside the tree's combine node whose launching leaf is late;
+# with this margin the flow's worst functional setup at SS rose from +31.1
+# to +41.9 ps for 310 buffers and 64 resized cells. The capture mode's link
+# input link5_rx_data[27] (+28.7 ps) is not repaired by it: its delay is
+# the port buffer and the hold buffers that its hold at FF needs
+# (runs/eco_hold_margin_9d86f87.rst).
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+
+# The register port's inputs are repaired to 10 ps more hold than the
+# rest: on that layout reg_wdata[22] held +5.1 ps at FF in capture and
+# +7.7 ps in func at sign-off, with no hold buffer. The hold uncertainty of
+# the register domain's clock (clk_reg in func, scan_clk in capture) is
+# raised by 10 ps for one more hold repair and set back to the constraints'
+# 8 ps (constraints/clocks.tcl) after it. The same margin on every path
+# cost 1,673 buffers; on this clock alone it cost 14.
+set register_clocks {func clk_reg capture scan_clk}
+set hold_uncertainty_ps 8
+foreach {mode clock} $register_clocks {
+  set_mode $mode
+  set_clock_uncertainty -hold [expr {$hold_uncertainty_ps + 10}] [get_clocks $clock]
+}
+set_mode func
+repair_timing -hold -hold_margin 0 -max_buffer_percent 5
+foreach {mode clock} $register_clocks {
+  set_mode $mode
+  set_clock_uncertainty -hold $hold_uncertainty_ps [get_clocks $clock]
+}
+set_mode func
 detailed_placement
 
 # Wires of every net on a new, resized, moved or removed cell are taken up,
