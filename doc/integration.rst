@@ -142,9 +142,10 @@ pin of the clock: the flip-flops below the controller's mux, the
 controller's own flip-flops on the pin's net ahead of the mux, and the
 macros' clock pins. The earliest, latest and skew are taken over the
 flip-flops below the mux alone, the same sinks that the clock-tree check
-counts. The table is from ``make handoff`` (commit f935cfc) on the layout of
-commit 9d86f87, which the sign-off run of commit c6bed70 judged
-(runs/signoff_c6bed70.rst).
+counts. The table is from ``make handoff`` (commit a8c3598, whose hand-off
+inputs are those of commit 4ee94e3) on the layout of commit 4ee94e3, the
+layout of release 1.0.1; a clean clone's ``make signoff`` at 4ee94e3 built
+a byte-identical routed DEF.
 
 .. list-table::
    :header-rows: 1
@@ -162,7 +163,7 @@ commit 9d86f87, which the sign-off run of commit c6bed70 judged
    * - ``clk_noc``
      - 679, 6, 1
      - 122.1, 120.0, 126.2, 6.2
-     - 93.3, 91.9, 96.6, 4.7
+     - 93.3, 91.9, 96.6, 4.8
      - 78.0, 76.9, 81.0, 4.0
    * - ``clk_reg``
      - 115, 0, 0
@@ -481,8 +482,8 @@ The port arcs of the views pass through no macro, because every port is
 registered at its pin, but the minimum-period arcs and every internal path
 through a link buffer, a stream buffer or a route table rest on that view.
 At the slow and fast corners they are estimates, as is every slack of the
-routed block. The worst macro slacks of the layout of commit 9d86f87 (the
-layout of release 1.0.1, which its sign-off run rebuilt byte for byte) are
+routed block. The worst macro slacks of the layout of commit 4ee94e3 (the
+layout of release 1.0.1; ``make report-macro-slack`` at commit a8c3598) are
 listed below, from ``make report-macro-slack``: one mode and corner a
 session, with that corner's libraries and macro factors, on the flow's
 extraction of the routed layout. Functional and capture mode give the same
@@ -491,8 +492,8 @@ figures; shift mode gives the same hold figures and more setup room.
 ========  ============================  =====================================
 corner    launched by a macro (ps)      captured by a macro (ps)
 ========  ============================  =====================================
-SS setup  +135.5 (down route table)     +59.6 (down route table address)
-SS hold   +188.9 (injection buffer)     +112.4 (link 0 buffer write enable)
+SS setup  +135.3 (down route table)     +59.6 (down route table address)
+SS hold   +188.9 (injection buffer)     +129.5 (schedule table write data)
 FF setup  +441.0 (schedule table)       +466.9 (down route table address)
 FF hold   +144.7 (schedule table)       +37.1 (schedule table write data)
 ========  ============================  =====================================
