@@ -83,8 +83,9 @@ taken on the same side (early with early, late with late) with the 5%
 derates, and no library minimum width is subtracted. It fails if an output
 falls under 45% of its clock's period, and its fault case, with controller
 B's test-clock OR made the kit's weakest NOR and loaded with 5 fF more, fails
-at 43.9%. On the layout of commit 9d86f87, in the own checks of the sign-off
-run on a clean clone of commit c6bed70, the narrowest phases were:
+at 43.9%. On the layout of release 1.0.1 (commit 4ee94e3), in the own
+checks of its release run (runs/signoff_4ee94e3.rst), the narrowest phases
+were as below, each the same to 0.1% as on the layout of commit 9d86f87:
 
 .. list-table::
    :header-rows: 1

@@ -163,3 +163,8 @@ check or run that covers it.
      - minor
      - The README lists every open item and names the signed-off release, its commit and how to rebuild it; the floorplan notes give 45,458.7 um2; ``make signoff`` adds ``--release`` when ``signoff/pending`` is empty, except in a run that renews the record, which the sign-off command refuses to combine with it.
      - The whole ``make signoff`` on a clean clone (runs/)
+   * - H7
+     - The record run's layout (commit 9d86f87) met every target but gave up margin against release 1.0: functional setup at SS +40.5 ps (+47.6), capture setup at SS +30.0 (+33.8), capture hold at FF +5.1 (+8.6) and functional hold at FF +7.7 (+8.9), the hold on the register port input ``reg_wdata[22]``.
+     - moderate
+     - The ECO stage repairs setup to a 40 ps margin and the register domain's hold to 10 ps more than the rest. Capture setup at SS on the link inputs stays under release 1.0 (+30.2 ps) and is listed in the README.
+     - ECO trials on the 9d86f87 layout (runs/eco_hold_margin_9d86f87.rst); the release run of 1.0.1 (runs/signoff_4ee94e3.rst)

@@ -11,7 +11,8 @@ pulse-width check stands in ``make signoff`` (c0e7b72). The layout below is
 ``make gds`` of commit c0e7b72 in the project folder (24 min 13 s on 4
 threads), with the own checks, ``make handoff``, ``make handoff-trial`` and
 the sign-off's timing group run on it. The whole ``make signoff`` of
-release 1.0.1 has not been run.
+release 1.0.1 had not been run then; its release run is
+runs/signoff_4ee94e3.rst.
 
 Flow against sign-off
 ---------------------
