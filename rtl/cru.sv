@@ -318,6 +318,7 @@ module cru
       cru_link_rx #(.INDEX(link)) u_rx (
         .clk(clk_tree_root),
         .rst(rst_tree),
+        .test_enable(scan_en),
         .rx_data(rx_data[link]),
         .rx_valid(rx_valid[link]),
         .rx_sop(rx_sop[link]),
@@ -352,6 +353,7 @@ module cru
       cru_link_tx #(.INDEX(link)) u_tx (
         .clk(clk_tree_root),
         .rst(rst_tree),
+        .test_enable(scan_en),
         .tx_data(tx_data[link]),
         .tx_valid(tx_valid[link]),
         .tx_sop(tx_sop[link]),
@@ -431,6 +433,7 @@ module cru
   cru_align #(.LEAVES(LEAVES)) u_align (
     .clk(clk_tree_root),
     .rst(rst_tree),
+    .test_enable(scan_en),
     .src_count(src_count),
     .src_head(src_head),
     .src_rd_en(src_rd_en),
@@ -479,6 +482,7 @@ module cru
   cru_down u_down (
     .clk(clk_tree_root),
     .rst(rst_tree),
+    .test_enable(scan_en),
     .dn_valid(dn_valid),
     .dn_word(dn_word),
     .dn_sop(dn_sop),

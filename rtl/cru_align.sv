@@ -12,6 +12,7 @@ module cru_align
 ) (
   input  logic                     clk,
   input  logic                     rst,
+  input  logic                     test_enable,
 
   input  logic [SOURCES-1:0][7:0]  src_count,
   input  logic [SOURCES-1:0][6:0]  src_head,
@@ -751,6 +752,7 @@ module cru_align
   ) u_queue (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .in_valid(queue_valid),
     .in_word(queue_word),
     .in_sop(done_header),

@@ -9,6 +9,7 @@ module cru_down
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_enable,
 
   input  logic [LINKS-1:0]       dn_valid,
   input  logic [LINKS-1:0][63:0] dn_word,
@@ -66,6 +67,7 @@ module cru_down
   cru_down_fifo #(.DEPTH(ROOT_DEPTH)) u_root_fifo (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .push(root_push),
     .push_word(root_word),
     .push_sop(root_sop),

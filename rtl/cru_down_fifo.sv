@@ -10,6 +10,7 @@ module cru_down_fifo
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        push,
   input  logic [63:0] push_word,
@@ -36,7 +37,7 @@ module cru_down_fifo
   localparam int DUE_COPIES = (STORE < 4) ? STORE : 4;
   localparam int DUE_SPAN = (STORE + DUE_COPIES - 1) / DUE_COPIES;
 
-  logic [65:0] store [STORE];
+  logic [STORE-1:0][65:0] store;
   logic [STORE-1:0] write_ring;
   logic [DUE_COPIES-1:0] write_due;
   logic [STORE-1:0] write_slot;
@@ -110,11 +111,23 @@ module cru_down_fifo
   end
 
   // Store
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < STORE; slot++) begin
-      if (store_write && write_slot[slot]) begin
-        store[slot] <= {push_err, push_sop, push_word};
-      end
+  // Each slot has a clock gate of its own, so that a slot is clocked only in
+  // the cycle that writes it, and its flops need no hold mux.
+  logic [STORE-1:0] slot_write;
+  logic [STORE-1:0] slot_clock;
+
+  assign slot_write = {STORE{store_write}} & write_slot;
+
+  for (genvar slot = 0; slot < STORE; slot++) begin : g_slot
+    cru_clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_write[slot]),
+      .test_enable(test_enable),
+      .gclk(slot_clock[slot])
+    );
+
+    always_ff @(posedge slot_clock[slot]) begin
+      store[slot] <= {push_err, push_sop, push_word};
     end
   end
 

@@ -10,6 +10,7 @@ module cru_link_rx
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic [63:0] rx_data,
   input  logic        rx_valid,
@@ -295,6 +296,7 @@ module cru_link_rx
   cru_down_fifo #(.DEPTH(DOWN_DEPTH)) u_down_fifo (
     .clk(clk),
     .rst(rst),
+    .test_enable(test_enable),
     .push(down_push),
     .push_word(down_pad ? 64'd0 : pin_data),
     .push_sop(pin_sop && !down_pad),

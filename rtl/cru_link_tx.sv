@@ -10,6 +10,7 @@ module cru_link_tx
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   output logic [63:0] tx_data,
   output logic        tx_valid,
@@ -52,7 +53,7 @@ module cru_link_tx
   assign down_credit_in = credit_pin[1] && accept_credits;
 
   // Skid buffer for up words
-  logic [65:0] skid [2];
+  logic [1:0][65:0] skid;
   logic skid_write;
   logic skid_read;
   logic [1:0] skid_used;
@@ -69,9 +70,23 @@ module cru_link_tx
   assign head_valid = (skid_used != 2'd0);
   assign head_header = header_fields(head_word);
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid[skid_write] <= {up_err, up_sop, up_word};
+  // Each skid slot has a clock gate of its own
+  logic [1:0] slot_write;
+  logic [1:0] slot_clock;
+
+  assign slot_write[0] = skid_push && !skid_write;
+  assign slot_write[1] = skid_push && skid_write;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    cru_clock_gate u_gate (
+      .clk(clk),
+      .enable(slot_write[slot]),
+      .test_enable(test_enable),
+      .gclk(slot_clock[slot])
+    );
+
+    always_ff @(posedge slot_clock[slot]) begin
+      skid[slot] <= {up_err, up_sop, up_word};
     end
   end
 

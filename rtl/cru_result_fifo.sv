@@ -6,6 +6,7 @@ module cru_result_fifo
 ) (
   input  logic               clk,
   input  logic               rst,
+  input  logic               test_enable,
 
   input  logic               in_valid,
   input  logic [63:0]        in_word,
@@ -38,7 +39,7 @@ module cru_result_fifo
     logic [63:0] word;
   } entry_t;
 
-  entry_t storage [DEPTH];
+  entry_t [DEPTH-1:0] storage;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS:0] stored;
@@ -83,9 +84,22 @@ module cru_result_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (store_input) begin
-      storage[write_pointer] <= input_entry;
+  // Each entry has a clock gate of its own
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clock;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    assign entry_write[entry] = store_input && (write_pointer == POINTER_BITS'(entry));
+
+    cru_clock_gate u_gate (
+      .clk(clk),
+      .enable(entry_write[entry]),
+      .test_enable(test_enable),
+      .gclk(entry_clock[entry])
+    );
+
+    always_ff @(posedge entry_clock[entry]) begin
+      storage[entry] <= input_entry;
     end
   end
 
