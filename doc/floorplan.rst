@@ -14,42 +14,43 @@ are those of the first synthesis.
 Outline
 -------
 
-Since the RTL freeze the outline is fixed: it is the block's contract with
-the top, and the sign-off limits hold its area as a goal (at most
-45,460 um2). The die is 168.534 by 269.730 um (aspect 1.6004, 45,458.7 um2),
-the core 3,081 sites by 991 rows (166.374 by 267.570 um) with its origin at
-1.08 um in both directions. The flow settings hold these figures, and the
-floorplan stage stops if core and margin do not fill the die. The floorplan
-check measures the utilization that the synthesized netlist, the scan swap
-and the macros give in this core (0.530 within 0.005), so that a change of
-synthesis shows there and not as a moved outline, and it fails on a die that
-is not the fixed outline.
+The outline is the block's contract with the top, and the sign-off limits
+hold its area as a goal (at most 45,460 um2). Release 1.1 derived it again,
+because its clock gates take the hold muxes of about 22,700 flip-flops out
+of the netlist. The die is 155.142 by 248.130 um (aspect 1.5994,
+38,495.4 um2), the core 2,833 sites by 911 rows (152.982 by 245.970 um)
+with its origin at 1.08 um in both directions. Release 1.0.1 had a die of
+168.534 by 269.730 um (45,458.7 um2) and a core of 3,081 sites by 991
+rows. The flow settings hold the figures, and the floorplan stage stops if
+core and margin do not fill the die. The floorplan check measures the
+utilization that the synthesized netlist, the scan swap and the macros give
+in this core (0.530 within 0.005), so that a change of synthesis shows
+there and not as a moved outline, and it fails on a die that is not the
+fixed outline.
 
-The figures are those that the derivation below gave for the frozen RTL.
-The core is sized so that the synthesized cells, the growth of the scan swap
-and the macros fill 53% of it. The scan swap replaces each plain flip-flop
-with its mux-D twin, which is 0.27 um wider (DFFHQNx1 is 1.080 um and SDFHx1
-1.350 um, both 0.270 um tall), so the floorplan adds that area before it
-sizes the core.
+The core is sized so that the synthesized cells, the growth of the scan
+swap and the macros fill 53% of it. The scan swap replaces each plain
+flip-flop with its mux-D twin, which is 0.27 um wider (DFFHQNx1 is
+1.080 um and SDFHx1 1.350 um, both 0.270 um tall), so the floorplan adds
+that area before it sizes the core. The floorplan stage prints the outline
+that this derivation gives for the netlist it reads, next to the fixed one.
 
 =============================  ==============
 Part                           Area (um2)
 =============================  ==============
-Synthesized cells              18,513.0
-Scan swap, 30,660 flip-flops   2,235.1
+Synthesized cells              15,109.4
+Scan swap, 33,263 flip-flops   2,424.9
 Ten macros                     2,422.7
-Total                          23,170.8
-Core at 53%                    43,718
+Total                          19,957.0
+Core at 53%                    37,655
 =============================  ==============
 
 With a margin of 1.08 um on every side (20 sites and 4 rows), the die is 1.6
 times as tall as wide when the core height is 1.6 times its width plus
 1.296 um. The floorplan tries core widths near that solution in whole sites,
 takes the row count that keeps the aspect within 0.2%, and keeps the one
-whose utilization is nearest 53%. The first synthesis gives a core of 3,053
-sites by 982 rows, 164.862 by 265.140 um, and a die of 167.022 by 267.300 um
-(aspect 1.6004, utilization 0.5301). The core origin is at 1.08 um in both
-directions, on the 0.054 by 0.270 um site grid.
+whose utilization is nearest 53%: 2,833 sites by 911 rows, 0.5304. The core
+origin is at 1.08 um in both directions, on the 0.054 by 0.270 um site grid.
 
 Bands and macros
 ----------------

@@ -47,6 +47,35 @@ foreach lib [$db getLibs] {
 set site_width [expr {[$site getWidth] / 1e3}]
 set row_height [expr {[$site getHeight] / 1e3}]
 set fixed_area [expr {$cell_area + $swap_growth + $macro_area}]
+
+# Outline that this netlist gives at the target utilization and aspect
+# With the die at the aspect ratio, the core is as tall as the aspect times
+# its width plus twice the margin times the aspect less one. The search near
+# that width keeps the rows within 0.2% of the aspect and the utilization
+# nearest the target. The fixed outline of the settings was taken from it.
+set core_target [expr {$fixed_area / $target_utilization}]
+set width_estimate [expr {(-2 * $core_margin * ($aspect_ratio - 1) \
+  + sqrt(pow(2 * $core_margin * ($aspect_ratio - 1), 2) + 4 * $aspect_ratio * $core_target)) / (2 * $aspect_ratio)}]
+set best_error 1e9
+set derived_sites 0
+set derived_rows 0
+for {set sites [expr {int($width_estimate / $site_width) - 20}]} {$sites <= int($width_estimate / $site_width) + 20} {incr sites} {
+  set width [expr {$sites * $site_width}]
+  set rows [expr {round(($aspect_ratio * ($width + 2 * $core_margin) - 2 * $core_margin) / $row_height)}]
+  set height [expr {$rows * $row_height}]
+  set aspect_error [expr {abs(($height + 2 * $core_margin) / ($width + 2 * $core_margin) / $aspect_ratio - 1)}]
+  set utilization_error [expr {abs($fixed_area / ($width * $height) - $target_utilization)}]
+  if {$aspect_error < 0.002 && $utilization_error < $best_error} {
+    set best_error $utilization_error
+    set derived_sites $sites
+    set derived_rows $rows
+  }
+}
+puts [format "Floorplan: derived outline %d sites by %d rows, die %.3f x %.3f um, utilization %.4f" \
+  $derived_sites $derived_rows [expr {$derived_sites * $site_width + 2 * $core_margin}] \
+  [expr {$derived_rows * $row_height + 2 * $core_margin}] \
+  [expr {$fixed_area / ($derived_sites * $site_width * $derived_rows * $row_height)}]]
+
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 if {abs($core_width + 2 * $core_margin - $die_width) > 1e-6

@@ -67,15 +67,15 @@ set aspect_ratio 1.6
 set target_utilization 0.53
 set utilization_tolerance 0.005
 set core_margin 1.08
-# The outline is fixed since the RTL freeze: it is the block's contract with
-# the top. It is the outline that 53% utilization gave for the frozen RTL at
-# the aspect ratio (doc/floorplan.rst, Outline): a core of 3,081 sites by 991
-# rows inside the margin. The floorplan check measures the utilization that
-# the synthesized netlist gives in this core.
-set core_sites 3081
-set core_rows 991
-set die_width 168.534
-set die_height 269.730
+# The outline is fixed: it is the block's contract with the top. It is the
+# outline that 53% utilization gave for the RTL of release 1.1 at the aspect
+# ratio (doc/floorplan.rst, Outline): a core of 2,833 sites by 911 rows
+# inside the margin. The floorplan check measures the utilization that the
+# synthesized netlist gives in this core.
+set core_sites 2833
+set core_rows 911
+set die_width 155.142
+set die_height 248.130
 
 # Macros and keep-outs
 set macro_halo 1.08
