@@ -237,6 +237,108 @@ foreach port {clk_tree clk_noc clk_reg scan_clk} {
     incr chain
   }
 }
+# Functional clock gate copies
+# A store slot's flip-flops lie along its FIFO's bit columns, about 90 um
+# from end to end, so one gate would need a tree of its own behind it and
+# would add a level to its flops' clock. Each functional gate is copied so
+# that every copy drives one compact cluster of its flip-flops, placed in
+# the middle of them, and the copy takes the place of the leaf buffer.
+set gate_cluster_size [setting CTS_GATE_CLUSTER_SIZE 17]
+set gate_master [$db findMaster ICGx3_ASAP7_75t_$clock_flavour]
+proc functional_gate {inst} {
+  set name [plain_name $inst]
+  expr {[string match ICG* [[$inst getMaster] getName]] && ![string match u_occ_* $name] && ![string match u_mux_* $name]}
+}
+set functional_gates {}
+foreach inst [$block getInsts] {
+  if {[functional_gate $inst]} {
+    lappend functional_gates $inst
+  }
+}
+set copies 0
+foreach gate $functional_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set count [expr {max(1, int(ceil(double([llength $sinks]) / $gate_cluster_size)))}]
+
+  # Clusters by k-means from seeds spread along the longer side
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set ordered [lsort -integer -index $axis $sinks]
+  set centres {}
+  for {set cluster 0} {$cluster < $count} {incr cluster} {
+    set seed [lindex $ordered [expr {int(($cluster + 0.5) * [llength $ordered] / $count)}]]
+    lappend centres [lrange $seed 1 2]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    set members [lrepeat $count {}]
+    foreach sink $sinks {
+      lassign $sink iterm x y
+      set best 0
+      set best_distance 1e18
+      for {set cluster 0} {$cluster < $count} {incr cluster} {
+        lassign [lindex $centres $cluster] cx cy
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $cluster
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] [list $sink]]
+    }
+    for {set cluster 0} {$cluster < $count} {incr cluster} {
+      set group [lindex $members $cluster]
+      if {[llength $group] == 0} {
+        continue
+      }
+      set sx 0.0
+      set sy 0.0
+      foreach sink $group {
+        set sx [expr {$sx + [lindex $sink 1]}]
+        set sy [expr {$sy + [lindex $sink 2]}]
+      }
+      lset centres $cluster [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+    }
+  }
+
+  # The gate keeps the first cluster and each copy takes another
+  $gate swapMaster $gate_master
+  for {set cluster 0} {$cluster < $count} {incr cluster} {
+    set group [lindex $members $cluster]
+    if {[llength $group] == 0} {
+      continue
+    }
+    lassign [lindex $centres $cluster] cx cy
+    if {$cluster == 0} {
+      set driver $gate
+    } else {
+      set driver [odb::dbInst_create $block $gate_master "[$gate getName]_copy$cluster"]
+      set net [odb::dbNet_create $block "[$output getName]_copy$cluster"]
+      $net setSigType CLOCK
+      foreach pin {CLK ENA SE} {
+        [$driver findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$driver findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr copies
+    }
+    $driver setLocation [expr {round($cx)}] [expr {round($cy)}]
+    $driver setPlacementStatus PLACED
+  }
+}
+puts "Clock tree: [llength $functional_gates] functional gates, $copies copies, at most $gate_cluster_size flip-flops a gate"
+
 global_connect
 detailed_placement
 
