@@ -53,19 +53,35 @@ repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 # +7.7 ps in func at sign-off, with no hold buffer. The hold uncertainty of
 # the register domain's clock (clk_reg in func, scan_clk in capture) is
 # raised by 10 ps for one more hold repair and set back to the constraints'
-# 8 ps (constraints/clocks.tcl) after it. The same margin on every path
+# value (constraints/clocks.tcl) after it. The same margin on every path
 # cost 1,673 buffers; on this clock alone it cost 14.
+# The timer has no query for a clock's uncertainty, so each mode's value is
+# read back from the constraints that the timer writes, with enough digits
+# that it goes back unrounded.
 set register_clocks {func clk_reg capture scan_clk}
-set hold_uncertainty_ps 8
+set hold_uncertainty [dict create]
 foreach {mode clock} $register_clocks {
   set_mode $mode
-  set_clock_uncertainty -hold [expr {$hold_uncertainty_ps + 10}] [get_clocks $clock]
+  set sdc_file $route_dir/eco_start_$mode.sdc
+  write_sdc -digits 12 $sdc_file
+  set file [open $sdc_file]
+  set text [read $file]
+  close $file
+  foreach {line value name} [regexp -all -inline -line {^set_clock_uncertainty (?:-hold )?([0-9.]+) (\S+)$} $text] {
+    if {$name eq $clock} {
+      dict set hold_uncertainty $mode $value
+    }
+  }
+  if {![dict exists $hold_uncertainty $mode]} {
+    error "ECO: no hold uncertainty of clock $clock in $sdc_file"
+  }
+  set_clock_uncertainty -hold [expr {[dict get $hold_uncertainty $mode] + 10}] [get_clocks $clock]
 }
 set_mode func
 repair_timing -hold -hold_margin 0 -max_buffer_percent 5
 foreach {mode clock} $register_clocks {
   set_mode $mode
-  set_clock_uncertainty -hold $hold_uncertainty_ps [get_clocks $clock]
+  set_clock_uncertainty -hold [dict get $hold_uncertainty $mode] [get_clocks $clock]
 }
 set_mode func
 detailed_placement
