@@ -86,3 +86,9 @@ figure = "outline_ratio"
 value = "die_height_um / die_width_um"
 min = 1.5968
 max = 1.6032
+
+# Power on the workload at the typical corner with the limits' macro power,
+# 15% under release 1.0.1's 148.2 mW (plan, Release 1.1)
+[[goal]]
+figure = "power_mw"
+max = 126
