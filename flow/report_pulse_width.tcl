@@ -33,21 +33,66 @@ if {$session eq ""} {
         fail "$mode $corner: the timing session stopped: [lindex [split [string trim $output] \n] end]"
         continue
       }
-      foreach line [regexp -all -inline -line {^(?:PHASE|MISSING|FAULT) .*$} $output] {
+      foreach line [regexp -all -inline -line {^(?:PHASE|MISSING|FAULT|GATES) .*$} $output] {
         lappend figures $line
       }
     }
   }
 
   set lines [list "Phases in ps and % of the period, each edge pair taken early with early and late with late," \
-    "5% derates on cells and nets as in the modes, no library minimum subtracted. Limit $limit_pct% at the controller outputs."]
+    "5% derates on cells and nets as in the modes, no library minimum subtracted. Limit $limit_pct% at the controller outputs" \
+    "and at the flip-flops behind a functional clock gate (gated)."]
   lappend lines [format "%-8s %-5s %-11s %-8s %-9s %7s %8s %6s %8s %6s %6s %s" \
     mode corner controller place clock pins high_ps high_% low_ps low_% result narrowest]
   foreach text [lsort -unique [regexp -all -inline -line {^FAULT .*$} [join $figures \n]]] {
     lappend lines "Planted fault: [string range $text 6 end]"
   }
+
+  # Functional gates below each controller, against the netlist's
+  set netlist_gates [dict create]
+  set gate_count [dict create]
+  set gate_summaries {}
+  foreach line [lsearch -all -inline $figures "GATES *"] {
+    if {[regexp {^GATES (\S+) (\S+) netlist (\d+)$} $line -> mode corner count]} {
+      dict set netlist_gates $mode $corner $count
+    } elseif {[regexp {^GATES (\S+) (\S+) (\S+) (\d+) (\d+)$} $line -> mode corner controller gates gated]} {
+      dict set gate_count $mode $corner $controller $gates
+    } else {
+      fail "unparsed line: $line"
+    }
+  }
+  foreach mode [dict keys $mode_sdcs] {
+    foreach corner $corners {
+      if {![dict exists $netlist_gates $mode $corner]} {
+        fail "$mode $corner: no count of functional clock gates"
+        continue
+      }
+      set below 0
+      set total [dict get $netlist_gates $mode $corner]
+      set summary "Functional clock gates: $total in the netlist"
+      foreach controller $controllers {
+        if {[dict exists $gate_count $mode $corner $controller]} {
+          incr below [dict get $gate_count $mode $corner $controller]
+          append summary ", [dict get $gate_count $mode $corner $controller] below $controller"
+        }
+      }
+      lappend gate_summaries $summary
+      if {$below < $total} {
+        fail "$mode $corner: [expr {$total - $below}] of the netlist's $total functional clock gates lie below no controller"
+      }
+    }
+  }
+
   foreach line $figures {
-    if {[string match "FAULT *" $line]} {
+    if {[string match "FAULT *" $line] || [string match "GATES * netlist *" $line]} {
+      continue
+    }
+    if {[regexp {^GATES (\S+) (\S+) (\S+) 0 } $line -> mode corner controller]} {
+      lappend lines [format "%-8s %-5s %-11s %-8s %-9s %7d %8s %6s %8s %6s %6s %s" \
+        $mode $corner $controller gated - 0 - - - - none "no functional gate"]
+      continue
+    }
+    if {[string match "GATES *" $line]} {
       continue
     }
     if {[regexp {^MISSING (\S+) (\S+) (\S+) (.*)$} $line -> mode corner controller text]} {
@@ -63,12 +108,13 @@ if {$session eq ""} {
     set low_pct [expr {100.0 * $low / $period}]
     set narrowest [expr {$high <= $low ? "high $high_pin" : "low $low_pin"}]
     set result info
-    if {$place eq "output"} {
+    if {$place in {output gated}} {
       set result pass
       if {min($high_pct, $low_pct) < $limit_pct} {
         set result FAIL
-        fail [format "%s %s %s: the %s phase at %s is %.1f%% of %s" $mode $corner $controller \
-          [lindex $narrowest 0] [lindex $narrowest 1] [expr {min($high_pct, $low_pct)}] $clock]
+        fail [format "%s %s %s: the %s phase at %s is %.1f%% of %s%s" $mode $corner $controller \
+          [lindex $narrowest 0] [lindex $narrowest 1] [expr {min($high_pct, $low_pct)}] $clock \
+          [expr {$place eq "gated" ? " behind a functional gate" : ""}]]
       }
     }
     dict set seen $mode $corner $controller $place 1
@@ -76,11 +122,22 @@ if {$session eq ""} {
       $mode $corner $controller $place $clock $count $high $high_pct $low $low_pct $result $narrowest]
   }
 
-  # Every controller output and domain must have been measured
+  lappend lines {*}[lsort -unique $gate_summaries]
+
+  # Every controller output and domain must have been measured, and the
+  # gated sinks wherever a controller's tree holds functional gates
   foreach mode [dict keys $mode_sdcs] {
     foreach corner $corners {
       foreach controller $controllers {
-        foreach place {output mux sinks} {
+        set places {output mux sinks}
+        set gates 0
+        if {[dict exists $gate_count $mode $corner $controller]} {
+          set gates [dict get $gate_count $mode $corner $controller]
+        }
+        if {$gates > 0} {
+          lappend places gated
+        }
+        foreach place $places {
           if {![info exists seen] || ![dict exists $seen $mode $corner $controller $place]} {
             fail "$mode $corner $controller: no phase at the $place"
           }
@@ -165,19 +222,49 @@ proc controller_gates {controller} {
   return {}
 }
 
-# Register clock pins below a pin, through buffers, inverters and clock gates
+# Functional clock gates: every ICG outside the controllers
+set controller_patterns {u_occ_tree.* u_occ_noc.* u_mux_reg.*}
+
+proc is_functional_gate {cell} {
+  if {![regexp {^ICG} [get_property $cell ref_name]]} {
+    return 0
+  }
+  foreach pattern $::controller_patterns {
+    if {[string match $pattern [get_full_name $cell]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Register clock pins below a pin, through buffers, inverters and clock
+# gates, and apart the ones behind a functional gate and the gates passed
 proc sinks_below {pin} {
-  set found {}
-  set queue [list $pin]
+  set found [dict create sinks {} gated {} gates {}]
+  set queue [list [list $pin 0]]
   while {[llength $queue]} {
-    set queue [lassign $queue pin]
+    set queue [lassign $queue item]
+    lassign $item pin gated
     foreach load [input_loads $pin] {
       set cell [get_cells -of_objects $load]
       set ref [get_property $cell ref_name]
       if {[is_register $cell]} {
-        lappend found $load
-      } elseif {[regexp {^(BUF|INV|HB)} $ref] || ([regexp {^ICG} $ref] && [get_property $load lib_pin_name] eq "CLK")} {
-        lappend queue {*}[get_pins -of_objects $cell -filter "direction==output"]
+        dict lappend found sinks $load
+        if {$gated} {
+          dict lappend found gated $load
+        }
+      } elseif {[regexp {^(BUF|INV|HB)} $ref]} {
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+          lappend queue [list $output $gated]
+        }
+      } elseif {[regexp {^ICG} $ref] && [get_property $load lib_pin_name] eq "CLK"} {
+        set functional [is_functional_gate $cell]
+        if {$functional} {
+          dict lappend found gates $cell
+        }
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+          lappend queue [list $output [expr {$gated || $functional}]]
+        }
       }
     }
   }
@@ -291,6 +378,13 @@ if {$fault ne ""} {
   }
 }
 
+# Functional gates of the netlist, each of which must lie below a controller
+set netlist_gates 0
+foreach cell [get_cells -quiet -filter "ref_name=~ICG*" *] {
+  incr netlist_gates [is_functional_gate $cell]
+}
+puts "GATES $mode $corner netlist $netlist_gates"
+
 sta::worst_slack_cmd max
 dict for {controller output} $outputs {
   report_group $controller output [list $output]
@@ -299,10 +393,21 @@ dict for {controller output} $outputs {
     lappend mux_pins $pin
   }
   report_group $controller mux $mux_pins
-  set sinks [sinks_below $output]
+  set below [sinks_below $output]
+  set sinks [dict get $below sinks]
+  set gated [dict get $below gated]
+  set gates [llength [dict get $below gates]]
   if {[llength $sinks] == 0} {
     puts "MISSING $mode $corner $controller no register below the output"
-    continue
+  } else {
+    report_group $controller sinks $sinks
   }
-  report_group $controller sinks $sinks
+  puts "GATES $mode $corner $controller $gates [llength $gated]"
+  if {$gates > 0} {
+    if {[llength $gated] == 0} {
+      puts "MISSING $mode $corner $controller no register behind its $gates functional gates"
+      continue
+    }
+    report_group $controller gated $gated
+  }
 }

@@ -27,9 +27,12 @@ if {$session_mode eq ""} {
         fail "$mode $corner: the timing session stopped: [lindex [split [string trim $output] \n] end]"
         continue
       }
-      set lines [regexp -all -inline -line {^(?:FIGURE|UNCLOCKED|SINKS|PARASITICS) .*$} $output]
+      set lines [regexp -all -inline -line {^(?:FIGURE|GROUP|UNCLOCKED|SINKS|GATES|PARASITICS) .*$} $output]
       if {[llength [lsearch -all $lines FIGURE*]] == 0} {
         fail "$mode $corner: the timing session gave no figures"
+      }
+      if {[llength [lsearch -all $lines "GATES netlist *"]] == 0} {
+        fail "$mode $corner: the timing session gave no count of clock gates"
       }
       lappend figures {*}$lines
     }
@@ -39,6 +42,30 @@ if {$session_mode eq ""} {
   puts "through the controller, midway between its early and late arrival."
   foreach line [lsort -unique [lsearch -all -inline $figures SINKS*]] {
     puts [string range $line 6 end]
+  }
+
+  # Functional gates of each domain
+  set gate_count [dict create]
+  set netlist_gates 0
+  foreach line [lsort -unique [lsearch -all -inline $figures GATES*]] {
+    if {[regexp {^GATES netlist (\d+) (\d+)$} $line -> netlist_gates reached]} {
+      if {$reached < $netlist_gates} {
+        fail "[expr {$netlist_gates - $reached}] of the netlist's $netlist_gates functional clock gates lie in no domain's tree"
+      }
+      continue
+    }
+    if {![regexp {^GATES (\S+) (\d+) (\d+) (\d+) (\d+)$} $line -> domain gates gated ungated idle]} {
+      fail "unparsed line: $line"
+      continue
+    }
+    dict set gate_count $domain $gates
+    puts [format "Domain %-4s %d functional gates, %d sinks behind them and %d not" $domain $gates $gated $ungated]
+    if {$gates > 0 && $gated == 0} {
+      fail "$domain: $gates functional gates, but no sink behind them"
+    }
+    if {$idle > 0} {
+      fail "$domain: $idle functional gates drive no sink"
+    }
   }
   puts "Parasitics [string range [lindex [lsearch -all -inline $figures PARASITICS*] 0] 11 end]"
   puts [format "%-8s %-5s %-6s %-9s %6s %12s %12s %10s" mode corner domain clock sinks earliest_ps insertion_ps skew_ps]
@@ -63,9 +90,42 @@ if {$session_mode eq ""} {
       fail [format "%s %s %s %s: skew %.1f ps over %s ps" $mode $corner $domain $clock $skew $skew_limit]
     }
   }
+
+  # Gated and ungated sinks apart
+  # The limits above hold for the domain as a whole. These rows show how the
+  # tree balances the sinks behind a gate against the others.
+  set group_figures [dict create]
+  foreach line [lsearch -all -inline $figures GROUP*] {
+    if {![regexp {^GROUP (\S+) (\S+) (\S+) (\S+) (\S+) (\d+) (\S+) (\S+)$} $line -> mode corner domain clock group count low high]} {
+      fail "unparsed line: $line"
+      continue
+    }
+    dict set group_figures [list $mode $corner $domain $clock $group] [list $count $low $high]
+  }
+  puts [format "%-8s %-5s %-6s %-9s %5s %-8s %6s %12s %12s %10s" mode corner domain clock gates group sinks earliest_ps latest_ps skew_ps]
+  foreach line $figures {
+    if {![regexp {^FIGURE (\S+) (\S+) (\S+) (\S+) } $line -> mode corner domain clock]} {
+      continue
+    }
+    set gates [expr {[dict exists $gate_count $domain] ? [dict get $gate_count $domain] : 0}]
+    foreach group {gated ungated} {
+      set key [list $mode $corner $domain $clock $group]
+      if {![dict exists $group_figures $key]} {
+        puts [format "%-8s %-5s %-6s %-9s %5d %-8s %6d %12s %12s %10s" $mode $corner $domain $clock $gates $group 0 - - -]
+        if {$group eq "gated" && $gates > 0} {
+          fail "$mode $corner $domain $clock: $gates functional gates, but no gated sink was measured"
+        }
+        continue
+      }
+      lassign [dict get $group_figures $key] count low high
+      puts [format "%-8s %-5s %-6s %-9s %5d %-8s %6d %12.1f %12.1f %10.1f" $mode $corner $domain $clock $gates $group \
+        $count $low $high [expr {$high - $low}]]
+    }
+  }
+
   set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
-  puts [format "CHECK clock_tree %s worst insertion %.1f ps (limit %s), worst skew %.1f ps (limit %s), %d faults" \
-    $verdict $worst_insertion $insertion_limit $worst_skew $skew_limit [llength $failures]]
+  puts [format "CHECK clock_tree %s worst insertion %.1f ps (limit %s), worst skew %.1f ps (limit %s), %d faults, %d functional gates" \
+    $verdict $worst_insertion $insertion_limit $worst_skew $skew_limit [llength $failures] $netlist_gates]
   exit [expr {[llength $failures] > 0}]
 }
 
@@ -85,7 +145,8 @@ set block [ord::get_db_block]
 
 # Roots
 # Each domain's root is the controller's mux, the only gate that its
-# functional clock port drives, through the port buffer where there is one.
+# functional clock port drives, through the buffers ahead of it where there
+# are any (the port buffer, or a tree that the tree builder put on the port).
 proc output_net {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -100,22 +161,22 @@ proc is_repeater {inst} {
 }
 
 proc root_of {port} {
-  set net [[$::block findBTerm $port] getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  if {[llength $loads] == 1 && [is_repeater [lindex $loads 0]]} {
-    set net [output_net [lindex $loads 0]]
-  }
   set gates {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && ![$master isBlock] && ![$master isSequential]
-        && ![string match ICG* [$master getName]]} {
-      lappend gates [$iterm getInst]
+  set pending [list [[$::block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$iterm isInputSignal] || [$master isBlock] || [$master isSequential]
+          || [string match ICG* [$master getName]]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} [$master getName]] && [output_net $inst] ne "NULL"} {
+        lappend pending [output_net $inst]
+      } else {
+        lappend gates $inst
+      }
     }
   }
   if {[llength $gates] != 1} {
@@ -124,14 +185,33 @@ proc root_of {port} {
   return [output_net [lindex $gates 0]]
 }
 
+# Functional clock gates: every ICG outside the controllers
+set controller_patterns {u_occ_tree.* u_occ_noc.* u_mux_reg.*}
+
+proc is_functional_gate {inst} {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach pattern $::controller_patterns {
+    if {[string match $pattern [plain_name $inst]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Sinks of a root: the clock pins of flip-flops and macros that its repeaters
-# reach, with the inversion on the way
+# and functional gates reach, with the inversion on the way and the gate that
+# the clock passed, if any
 proc tree_sinks {root} {
   set sinks {}
-  set pending [list [list $root 0]]
+  set pending [list [list $root 0 ""]]
   while {[llength $pending] > 0} {
     set pending [lassign $pending item]
-    lassign $item net parity
+    lassign $item net parity gate
+    if {$net eq "NULL"} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -139,10 +219,13 @@ proc tree_sinks {root} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[is_repeater $inst]} {
-        lappend pending [list [output_net $inst] [expr {$parity ^ [regexp {INV} [$master getName]]}]]
+        lappend pending [list [output_net $inst] [expr {$parity ^ [regexp {INV} [$master getName]]}] $gate]
+      } elseif {[is_functional_gate $inst] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend ::gates_reached [$inst getName]
+        lappend pending [list [output_net $inst] $parity [$inst getName]]
       } elseif {[$master isBlock] || [$master isSequential]} {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-          lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $parity]
+          lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $parity $gate]
         }
       }
     }
@@ -152,8 +235,10 @@ proc tree_sinks {root} {
 
 set domains {tree clk_tree noc clk_noc reg clk_reg}
 set sinks_of [dict create]
+set gates_reached {}
 foreach {domain port} $domains {
   set root [root_of $port]
+  set first_gate [llength $gates_reached]
   set sinks [tree_sinks $root]
   set inverted [llength [lsearch -all -index 1 $sinks 1]]
   puts [format "SINKS Domain %-4s root %s, %d sinks, %d of them inverted" $domain [$root getName] [llength $sinks] $inverted]
@@ -161,7 +246,25 @@ foreach {domain port} $domains {
     error "$domain: [llength $sinks] sinks below [$root getName], $inverted of them behind an odd number of inverters"
   }
   dict set sinks_of $domain $sinks
+  set gates [lrange $gates_reached $first_gate end]
+  set gated [llength [lsearch -all -not -exact -index 2 $sinks ""]]
+  set idle 0
+  foreach gate $gates {
+    if {[lsearch -exact -index 2 $sinks $gate] < 0} {
+      incr idle
+    }
+  }
+  puts "GATES $domain [llength $gates] $gated [expr {[llength $sinks] - $gated}] $idle"
 }
+
+# Every functional gate of the netlist must lie in one of the trees
+set netlist_gates 0
+foreach inst [$block getInsts] {
+  if {[is_functional_gate $inst]} {
+    incr netlist_gates
+  }
+}
+puts "GATES netlist $netlist_gates [llength [lsort -unique $gates_reached]]"
 
 # The mode at one corner, with the clocks propagated
 set mode $session_mode
@@ -207,12 +310,24 @@ proc sink_latencies {pin_name} {
   return $latencies
 }
 
+# Count, earliest and latest latency over a group of sinks
+proc add_latency {figures_name key latency} {
+  upvar $figures_name figures
+  if {![dict exists $figures {*}$key]} {
+    dict set figures {*}$key [list 0 $latency $latency]
+  }
+  lassign [dict get $figures {*}$key] count low high
+  dict set figures {*}$key [list [incr count] [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
+}
+
 puts "PARASITICS $parasitics"
 foreach {domain port} $domains {
   set figures [dict create]
+  set groups [dict create]
   set unclocked [dict create]
   foreach sink [dict get $sinks_of $domain] {
     set latencies [sink_latencies [lindex $sink 0]]
+    set group [expr {[lindex $sink 2] eq "" ? "ungated" : "gated"}]
     foreach corner [list $session_corner] {
       set reached 0
       dict for {key latency} $latencies {
@@ -221,11 +336,8 @@ foreach {domain port} $domains {
           continue
         }
         set reached 1
-        if {![dict exists $figures $corner $clock]} {
-          dict set figures $corner $clock [list 0 $latency $latency]
-        }
-        lassign [dict get $figures $corner $clock] count low high
-        dict set figures $corner $clock [list [incr count] [expr {min($low, $latency)}] [expr {max($high, $latency)}]]
+        add_latency figures [list $corner $clock] $latency
+        add_latency groups [list $corner $clock $group] $latency
       }
       if {!$reached} {
         dict incr unclocked $corner
@@ -235,6 +347,13 @@ foreach {domain port} $domains {
   dict for {corner clocks} $figures {
     dict for {clock figure} $clocks {
       puts [format "FIGURE %s %s %s %s %d %.2f %.2f" $mode $corner $domain $clock {*}$figure]
+    }
+  }
+  dict for {corner clocks} $groups {
+    dict for {clock members} $clocks {
+      dict for {group figure} $members {
+        puts [format "GROUP %s %s %s %s %s %d %.2f %.2f" $mode $corner $domain $clock $group {*}$figure]
+      }
     }
   }
   dict for {corner count} $unclocked {
