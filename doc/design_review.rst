@@ -168,3 +168,50 @@ check or run that covers it.
      - moderate
      - The ECO stage repairs setup to a 40 ps margin and the register domain's hold to 10 ps more than the rest. Capture setup at SS on the link inputs stays under release 1.0 (+30.2 ps) and is listed in the README.
      - ECO trials on the 9d86f87 layout (runs/eco_hold_margin_9d86f87.rst); the release run of 1.0.1 (runs/signoff_4ee94e3.rst)
+
+Release 1.1 review
+------------------
+
+The clock gating of release 1.1 (plan, Release 1.1) was reviewed from the
+requirements and the plan alone, with cases worked against the kit's
+Liberty at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A gated status counter reads 3 when ``rst_tree_n`` is asserted alone. No enable comes during the reset, so the clear is never clocked and the register port still reads 3 afterwards, or X after power-up.
+     - serious
+     - A gated group with a synchronous reset is enabled by its enable or its domain's synchronized reset. The gated groups of this release (store slots, queue entries and skid slots) have no reset and keep the plain enable.
+     - ``resets``, ``reset_min`` and ``restart`` on the RTL and the netlists; the four-state reset check on the RTL and the routed netlist
+   * - G2
+     - The plan gave the down FIFO both 16 and 53 words. With 16 only 5,940 flip-flops are gated, about 11 mW is saved and the block ends near 137 mW.
+     - serious
+     - The plan states 53 words with its reason (whole-packet admission). 16 words deadlock, so they were not taken.
+     - Sign-off power and ``bench_down_mbps``
+   * - G3
+     - ``scan_en`` may change up to 4 ns after a ``scan_clk`` edge, inside the high phase. An AND gate there would cut the last shift pulse to 40%.
+     - minor
+     - The controllers' shift gates stay latch-based clock gates, which take a new enable only in the low phase.
+     - Clock-gating checks on the shift gates in the shift sessions, ``make check-pulse-width``, the controllers' testbench
+   * - G4
+     - A bare ICGx1 driving a 66-flip-flop slot at SS gives 275 ps of delay, a 568 ps slew and a high phase 61 ps narrower than its input, with insertion near 540 ps.
+     - serious
+     - A slot's flip-flops lie along its FIFO's bit columns, so the tree stage copies each gate and gives every copy one cluster of at most 17 of its flip-flops, in place of a leaf buffer. The tree balances gated and ungated sinks together.
+     - ``make check-clock-tree`` (gated and ungated sinks apart), ``make check-pulse-width`` at gated sinks, sign-off electrical and slack
+   * - G5
+     - If every gate's test enable were ``scan_en``, the capture pulse gate would OR the PLL clock into ``scan_clk`` through shift.
+     - minor
+     - Only the functional gates take ``scan_en``. The pulse gates keep their test enable tied low.
+     - Controllers' testbench on the RTL and the routed netlist, scan shift simulation
+   * - G6
+     - About 2,500 um2 of hold muxes go, so the outline shrinks and the link pins move.
+     - minor
+     - The outline is derived again at 53% and 1.6:1, and the integration notes list the new outline and every moved pin.
+     - Floorplan check, hand-off views and the trial top

@@ -9,7 +9,7 @@ buffers sit in the south, and the register port, the test ports and the
 clock pins in the north. The flow scripts in ``flow/`` find every object by
 its master and instance name and derive each place from the core outline, so
 a new synthesis gives the same floorplan at its own size. The numbers below
-are those of the first synthesis.
+are those of release 1.1.
 
 Outline
 -------
@@ -77,11 +77,11 @@ are stacked at the die centre, 10.8 um apart, in R0.
 ====================  ======================  ===========  ==================================
 Macro                 Instance pattern        Orientation  Lower left (um)
 ====================  ======================  ===========  ==================================
-Link buffers 0 to 2   ``gen_link[i].u_rx.*``  MY           x 16.200, y 196.290, 115.830, 35.370
-Link buffers 3 to 5   ``gen_link[i].u_rx.*``  R0           x 142.452, the same rows
-Injection buffer      ``u_inject.*``          R0           74.088, 11.880
-Ejection buffer       ``u_eject.*``           MY           84.618, 11.880
-Route tables          ``u_route.*``           R0           76.194, 122.310 and 139.050
+Link buffers 0 to 2   ``gen_link[i].u_rx.*``  MY           x 16.200, y 179.280, 105.840, 32.400
+Link buffers 3 to 5   ``gen_link[i].u_rx.*``  R0           x 130.572, the same rows
+Injection buffer      ``u_inject.*``          R0           68.148, 12.960
+Ejection buffer       ``u_eject.*``           MY           78.678, 12.960
+Route tables          ``u_route.*``           R0           70.254, 112.320 and 129.600
 ====================  ======================  ===========  ==================================
 
 Keep-outs
@@ -93,7 +93,7 @@ there must also be room for hold buffers, because the macro pins need about
 50 ps of hold at every corner. At five BUFx2 cells (0.0729 um2 each) for each
 of a buffer's 146 inputs, placed at the placement density of 0.6, they cover
 2.64 um in front of the 33.6 um pin edge. With the halo, 3.72 um must stay
-free, and the narrowest gap in front of a buffer's pins is 48 um.
+free, and the narrowest gap in front of a buffer's pins is 42.45 um.
 
 Tap cells stand every 25 um in each row, and every row end has one.
 
@@ -116,7 +116,7 @@ Ports                                      Edge    Layer  Span
 
 A link's span runs between the midpoints of the gaps to its neighbouring
 buffers, so that its 140 pins stay beside its own buffer. The middle span of
-the west edge is 80.5 um long, which holds 838 pin places on M4 at two tracks
+the west edge is 73.4 um long, which holds 765 pin places on M4 at two tracks
 apart.
 
 Power grid

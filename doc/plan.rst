@@ -293,6 +293,70 @@ synchronizers (Gray pointers, request and acknowledge, reset release) and are
 bounded by the smaller of the two periods (909 ps between ``clk_tree`` and
 ``clk_noc``), with no hold check, in every mode.
 
+Clock gating
+~~~~~~~~~~~~
+
+Storage that is written one entry at a time is clocked one entry at a time.
+Every store slot of a down FIFO, every entry of the result queue and every
+skid slot of a transmit port has a ``cru_clock_gate`` of its own (the kit's
+latch-based gate, which takes its enable while the clock is low), and the
+flip-flops behind it have no hold multiplexer. The enable is the entry's
+one-hot write select together with the write, built from registers and
+never from a port. The test enable of every such gate is ``scan_en``, so
+shift clocks every flip-flop, and in capture the functional enable decides
+as in a functional cycle. The controllers' pulse gates keep their test
+enable tied low. None of the gated groups has a reset. A gated group that
+had a synchronous reset would be enabled by its enable or its domain's
+synchronized reset, so that a reset of that domain alone still clears it.
+
+The groups were taken from the sign-off power report of release 1.0.1, per
+instance and largest first, where an enable holds at least 16 flip-flops
+idle in most cycles. The share of cycles enabled is that of the workload run
+(``+test=workload``, link 3 as the parent), read from the activity of the
+sign-off's power check on the release 1.1 layout.
+
+.. list-table:: Gated groups
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Flip-flops each
+     - Enable
+     - Cycles enabled, workload
+   * - Down FIFO store slot (``gen_link[i].u_rx.u_down_fifo``)
+     - 52 per link
+     - 66
+     - ``slot_write``: write slot and store write
+     - 1.46% a slot on link 3, whose FIFO writes its store in 75.8% of cycles; 0 on the other links
+   * - Root FIFO store slot (``u_down.u_root_fifo``)
+     - 3
+     - 66
+     - as above
+     - 0 (the node is not the root)
+   * - Result queue entry (``u_align.u_queue``)
+     - 16
+     - 73
+     - ``entry_write``: write pointer and a stored word
+     - 0 (the transmit port takes every word at once)
+   * - Transmit skid slot (``gen_link[i].u_tx``)
+     - 2 per link
+     - 66
+     - ``slot_write``: write slot and a pushed up word
+     - 37.9% a slot on link 3; 0 on the other links
+
+The other large groups of that report were left ungated because an enable
+does not hold them: the receive error bits are written one bit at a time,
+and the pin, read-data and head registers load in most cycles of the
+workload.
+
+A gate's flip-flops lie along its FIFO's bit columns, about 90 um end to
+end, so the tree stage copies each gate, once for every cluster of at most
+17 of its flip-flops, and places the copy in the middle of its cluster,
+where it takes the place of a leaf buffer. The 343 gates of the RTL become
+1,388 in the layout. The tree is balanced over gated and ungated sinks
+together, to the limits of every domain (80 ps skew and 350 ps insertion
+from the clock port, through the controller and the gate).
+
 Resets
 ~~~~~~
 

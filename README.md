@@ -192,11 +192,16 @@ Known weaknesses, listed here and not failing a check:
 
 ## RTL freeze
 
-The RTL is frozen at the content it has had since commit 78dc11f (the
-files under `rtl/` and `macros/` and `design.json`). No report or test
-since the first full pass called for an RTL change. From here an RTL
-change needs a reason from a report, a review or a failing test, written in
-its commit message.
+The RTL of release 1.1 is frozen at the content of commit c3b0277 (the
+files under `rtl/` and `macros/` and `design.json`). That commit changed
+the RTL for power, from the sign-off power report of release 1.0.1: of its
+148.2 mW on the workload, 45.3 mW were in flip-flops and 26.1 mW in the
+20,592 down-FIFO store flip-flops, which are written one slot a cycle at
+most. It gates the clock of every down-FIFO store slot, result queue entry
+and transmit skid slot, and removes their hold muxes. Releases 1.0 and
+1.0.1 have the RTL of commit 78dc11f. From here an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message.
 
 ## Documents
 
