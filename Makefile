@@ -195,9 +195,11 @@ PROVE_DIR := $(BUILD)/prove_mutants
 prove-mutants:
 	python3 scripts/prove_mutants.py --out $(PROVE_DIR)/survivors
 
-# A patch that loses the reset of the down FIFO's valid flag and mutant 29,
-# which the proof must find as differences at the ports, and a reset
-# synchronizer that lets a one-edge reset through
+# Patches that lose the reset of the down FIFO's valid flag and open every
+# slot gate of the down FIFO at each store write, mutant 29 and the scheduler
+# part of mutant 105 without its assumption, which the proofs must find as
+# differences at the ports, and a reset synchronizer that lets a one-edge
+# reset through
 prove-mutants-fault:
 	python3 scripts/prove_mutants.py --cases tests/cases/mutant_proofs_fault.toml --expect-fail --out $(PROVE_DIR)/fault
 

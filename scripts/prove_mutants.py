@@ -39,12 +39,28 @@ def elaborate(proof, source, module, folder, timeout):
     shared = module.replace("_top", "_shared")
     kept = "".join(f" w:{wire} %ci1 %d" for wire in proof.get("lemmas", {}))
     boxes = "".join(f"read_verilog -sv -lib {ROOT / box}\n" for box in proof.get("boxes", []))
+
+    # Kit cells with a model of their function. The latch's undefined branch
+    # is dropped here, in the models alone, so that its data input is the
+    # plain enable.
+    cells = ""
+    if proof.get("cells"):
+        cells = ("".join(f"read_verilog -sv {ROOT / cell}\n" for cell in proof["cells"])
+                 + "proc\nopt_expr -mux_undef\nopt_clean\n")
+
+    # Gated flops become enabled flops of the ungated clock. That is exact
+    # here, because the inputs change only at rising edges, so the enable that
+    # the latch holds through the high phase is its value at the edge.
     script.write_text(
         f"{boxes}"
+        f"{cells}"
         f"read_slang {files} --top {proof['top']} {parameters}\n"
         f"hierarchy -top {proof['top']}\n"
         "proc\n"
         "flatten\n"
+        "opt_clean\n"
+        "formalff -declockgate\n"
+        "opt_clean\n"
         "cutpoint -blackbox\n"
         "memory -nomap\n"
         "memory_map\n"
@@ -71,6 +87,18 @@ def elaborate(proof, source, module, folder, timeout):
         raise RuntimeError(f"synthesis of {module} failed, see {folder / (module + '.log')}")
     ports = json.loads((folder / f"{module}_ports.json").read_text())["modules"][module]["ports"]
     design = json.loads((folder / f"{module}.json").read_text())["modules"][module]
+
+    # Every register must now be on one clock input, with no latch left
+    inputs = {bit for info in design["ports"].values() if info["direction"] == "input" for bit in info["bits"]}
+    clocks = set()
+    for name, cell in design["cells"].items():
+        if "latch" in cell["type"].lower():
+            raise RuntimeError(f"{module} keeps the latch {name}, a clock gate that was not taken apart")
+        if cell["type"].startswith("$") and "CLK" in cell["connections"]:
+            clocks.update(cell["connections"]["CLK"])
+    if len(clocks) > 1 or not clocks <= inputs:
+        raise RuntimeError(f"the registers of {module} are not all on one clock input, see {folder / (module + '.json')}")
+
     reset_bits = set()
     unreset_bits = set()
     for cell in design["cells"].values():
@@ -310,8 +338,7 @@ def shared_wrapper(proof, folder, gold_ports, gold_registers, gate_registers, en
     return "\n".join(lines) + "\n"
 
 
-def sby_file(mode, depth, timeout, design="top", top="proof_top.sv"):
-    engine = "smtbmc yices"
+def sby_file(mode, depth, timeout, design="top", top="proof_top.sv", engine="smtbmc yices"):
     return (
         "[options]\n"
         f"mode {mode}\n"
@@ -397,7 +424,8 @@ def prove(proof, out, timeout):
         (folder / "proof_shared.sv").write_text(
             shared_wrapper(proof, folder, gold_ports, gold_registers, gate_registers, env_text))
         (folder / "prove.sby").write_text(
-            sby_file("prove", proof.get("induction_depth", 4), timeout, "shared", "proof_shared.sv"))
+            sby_file("prove", proof.get("induction_depth", 4), timeout, "shared", "proof_shared.sv",
+                     proof.get("prove_engine", "smtbmc yices")))
     else:
         (folder / "prove.sby").write_text(sby_file("prove", proof.get("induction_depth", 4), timeout))
     run(["sby", "-f", "prove.sby"], folder / "prove.out", folder, timeout + 60)

@@ -1,5 +1,5 @@
   // Link 4's snoop flag is low only when its address is an entry that the
-  // link buffer no longer holds, as proof mutant_104_link shows
+  // link buffer no longer holds, as proof mutant_105_link shows
   wire [6:0] snoop_offset = src_snoop_addr[34:28] - src_head[34:28];
 
   always_comb begin
