@@ -83,9 +83,10 @@ taken on the same side (early with early, late with late) with the 5%
 derates, and no library minimum width is subtracted. It fails if an output
 falls under 45% of its clock's period, and its fault case, with controller
 B's test-clock OR made the kit's weakest NOR and loaded with 5 fF more, fails
-at 43.9%. On the layout of release 1.0.1 (commit 4ee94e3), in the own
-checks of its release run (runs/signoff_4ee94e3.rst), the narrowest phases
-were as below, each the same to 0.1% as on the layout of commit 9d86f87:
+at 43.9%. On the layout of release 1.1 (``make check-pulse-width`` at
+commit b4b11e2) the narrowest phases were as below. Release 1.0.1 gave the
+same controller outputs to 0.1%, and its domains' flip-flops were at most
+0.2% narrower (runs/signoff_4ee94e3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -94,14 +95,14 @@ were as below, each the same to 0.1% as on the layout of commit 9d86f87:
      - Controller outputs
      - Domains' flip-flops
    * - func, SS
-     - 49.2% A, 49.1% B
-     - 48.1% ``clk_tree``, 48.6% ``clk_noc``
+     - 49.2% A, 49.2% B
+     - 48.1% ``clk_tree``, 48.7% ``clk_noc``
    * - capture, SS
      - 48.7% A, 48.6% B
-     - 47.5% ``clk_tree``, 48.0% ``clk_noc``
+     - 47.5% ``clk_tree``, 48.1% ``clk_noc``
    * - func and capture, FF
      - 49.5% at worst
-     - 48.4% at worst
+     - 48.6% at worst
    * - shift, SS and FF
      - 49.8% at worst
      - 49.8% at worst
@@ -129,6 +130,61 @@ The clock-gating checks of the muxes' AND gates had at least 303.8 ps of
 setup slack and 82.5 ps of hold slack at the slow corner and 370.4 ps and
 36.2 ps at the fast corner, in every mode, in the closing sign-off run of
 release 1.0 (commit d00a48a).
+
+Functional clock gates
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 clocks the down-FIFO store slots, the result queue entries and
+the transmit skid slots of the tree domain through clock gates of their own
+(plan, Clock gating). A gate passes a clock edge when its enable was high
+while the clock was low before it, and its test enable is ``scan_en``, so
+in shift every gated flip-flop is clocked. In capture ``scan_en`` is low and
+the enable decides, as in functional mode. The tree stage copies each of the
+343 gates once for every cluster of at most 17 of its flip-flops, so the
+layout has 1,388 of them, each beside its cluster and balanced with the
+ungated sinks of the domain.
+
+The gates' enables are timed like any other path, against the gate's clock
+pin, which the edge reaches earlier than the gate's flip-flops. The shift
+mode's constant is on the scan flip-flops' SE pins, not on ``scan_en``, so
+the gates' test enables see the timed ``scan_en`` and every gated
+flip-flop has a rising clock edge in every mode. On the layout of release
+1.1, in the sign-off's timing sessions (commit c3f96f7, one mode and corner a
+session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS (ps)
+     - FF (ps)
+     - Worst path
+   * - Enable setup, func and capture
+     - +179.4
+     - +538.5
+     - ``gen_link[2].u_rx.state[0]`` to the enable of store slot 29
+   * - Enable hold, every mode
+     - +154.1
+     - +69.6
+     - ``gen_link[5].u_tx.skid_write`` to a copy of skid slot 0's gate
+   * - Test enable setup, shift
+     - +4,482.8
+     - +5,224.5
+     - ``scan_en`` to a copy of store slot 3's gate on link 2
+   * - Test enable hold, shift
+     - +308.2
+     - +165.8
+     - ``scan_en`` to store slot 22's gate on link 0
+
+``make check-pulse-width`` measures the narrowest phase at the gated
+flip-flops as a group of their own. On the same layout it was 48.1% in
+func and 47.5% in capture at SS, 48.9% and 48.7% at FF, and 49.8% in shift,
+each time a low phase. ``make check-clock-tree`` reports the gated and
+ungated sinks apart: in func at SS the gated ones lie between 233.1 and
+263.9 ps and the ungated ones between 236.7 and 259.1 ps, and the domain's
+worst insertion is 302.1 ps in shift. ``make check-scan-enable`` names every
+gate's test-enable pin as an endpoint, and ``scan_en`` reaches the last of
+them 1,371.3 ps after its pin at SS.
 
 Tester protocol
 ~~~~~~~~~~~~~~~
@@ -360,7 +416,7 @@ controller. Every other relation in the mode is listed below.
      - set with ``scan_clk`` low and ``scan_en`` high and held through capture. The count is loaded only after the synchronized ``scan_en`` has fallen
    * - ``scan_en``, case analysis 0
      - untimed in this mode
-     - it falls with every clock stopped, and the first capture pulse comes at the fourth PLL edge after that at the earliest. On the routed layout of commit ebe636f it reaches the 33,267 scan enable pins between 173.5 and 1,264.0 ps after the pin at the slow corner, inside the window of 2,647 ps (three ``clk_noc`` periods less the setup uncertainty and 50 ps for the pin's setup), as ``make check-scan-enable`` reports
+     - it falls with every clock stopped, and the first capture pulse comes at the fourth PLL edge after that at the earliest. On the routed layout of release 1.1 it reaches the 34,655 scan enable pins (the scan flip-flops', the controllers' and the 1,388 functional clock gates') between 147.6 and 1,400.6 ps after the pin at the slow corner, inside the window of 2,647 ps (three ``clk_noc`` periods less the setup uncertainty and 50 ps for the pin's setup), as ``make check-scan-enable`` reports
    * - ``test_mode``, case analysis 1
      - untimed in this mode
      - static in test mode. It changes only in the tester's order, and the glitch-free muxes pass the change on their own falling-edge synchronizers

@@ -11,11 +11,10 @@ mode constraints back and times them against the routed block before it
 finishes.
 
 The figures in these notes come from the views that ``make handoff`` built
-from the routed database of commit ebe636f, which the later commits up to the
-closing sign-off run rebuild bit for bit, and whose figures equal those of
-the layout of commit c40fc80, except where a section names another layout.
-The run record of the closing sign-off run gives the verdict and the open
-items.
+at commit b4b11e2 from the layout of release 1.1 (the layout inputs of
+commit c3f96f7, which the later commits leave unchanged), except where a
+section names another layout. The run record of the sign-off run gives the
+verdict and the open items.
 
 Views
 -----
@@ -81,7 +80,7 @@ same parasitics.
 Outline, pins and power
 -----------------------
 
-The routed block is 168.534 by 269.73 um. In the abstract every layer up to
+The routed block is 155.142 by 248.13 um. In the abstract every layer up to
 M7 is blocked over the whole outline, because the block routes signals on M2
 to M7 everywhere. The top crosses the block on M8 and M9 and reaches the
 pins from outside the edge. The pins are 24 nm wide and 84 nm deep, on the
@@ -115,12 +114,156 @@ Each link has 70 receive pins and 70 transmit pins. The span of each group along
 its edge is given in Floorplan, under Pins.
 
 The supply pins are the grid's vertical M7 straps, 0.544 um wide on a
-10.8 um pitch: 16 ``VDD`` straps and 16 ``VSS`` straps, each running from
-1.071 to 268.659 um. The top feeds them from M8. The block's grid is sized
+10.8 um pitch: 15 ``VDD`` straps and 15 ``VSS`` straps, each running from
+1.071 to 247.059 um. The top feeds them from M8. The block's grid is sized
 for a static drop of 18.9 mV, 3% of the 0.63 V slow supply. A drop in the
 top's grid adds to the block's own, so the chip's share of that budget must
 be agreed between the two levels. The sign-off command's static drop of the
 block alone, fed over these straps, is in the run record.
+
+Release 1.1 derived the outline again from its smaller netlist, so the die
+shrank from 168.534 by 269.73 um (release 1.0.1) to 155.142 by 248.13 um,
+and every pin moved. Every pin keeps its edge and layer (the script stops on
+a pin that changed either). The table gives each group's span along its edge (y on the
+west and east edges, x on the south and north edges) in both layouts and the
+largest move of one of its pins, from ``scripts/pin_moves.py`` on the two
+routed DEF files. The north edge itself moved 21.6 um down.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Pins
+     - Release 1.0.1 span (um)
+     - Release 1.1 span (um)
+     - Largest move (um)
+   * - ``axis_in_*``
+     - south, M5
+     - 67
+     - 67.212 to 73.740
+     - 60.684 to 67.020
+     - 12.2
+   * - ``axis_out_*``
+     - south, M5
+     - 67
+     - 94.860 to 105.132
+     - 88.140 to 98.412
+     - 15.9
+   * - ``clk_noc``
+     - south, M5
+     - 1
+     - 75.468 to 75.468
+     - 81.228 to 81.228
+     - 5.8
+   * - ``clk_reg``
+     - north, M5
+     - 1
+     - 74.988 to 74.988
+     - 77.868 to 77.868
+     - 24.5
+   * - ``clk_tree``
+     - north, M5
+     - 1
+     - 73.548 to 73.548
+     - 79.596 to 79.596
+     - 27.6
+   * - ``link0_*``
+     - west, M4
+     - 140
+     - 174.540 to 232.428
+     - 159.372 to 204.396
+     - 53.6
+   * - ``link1_*``
+     - west, M4
+     - 140
+     - 114.444 to 174.444
+     - 120.012 to 157.260
+     - 37.2
+   * - ``link2_*``
+     - west, M4
+     - 140
+     - 44.268 to 93.420
+     - 49.068 to 85.836
+     - 37.0
+   * - ``link3_*``
+     - east, M4
+     - 140
+     - 174.540 to 231.852
+     - 159.372 to 204.780
+     - 53.5
+   * - ``link4_*``
+     - east, M4
+     - 140
+     - 121.932 to 169.836
+     - 111.756 to 138.156
+     - 52.8
+   * - ``link5_*``
+     - east, M4
+     - 140
+     - 47.724 to 93.420
+     - 44.172 to 85.836
+     - 52.3
+   * - ``occ_*``
+     - north, M5
+     - 6
+     - 73.356 to 76.620
+     - 80.268 to 82.380
+     - 28.5
+   * - ``reg_*``
+     - north, M5
+     - 75
+     - 71.916 to 166.284
+     - 66.060 to 152.844
+     - 35.0
+   * - ``rst_noc_n``
+     - south, M5
+     - 1
+     - 76.812 to 76.812
+     - 81.516 to 81.516
+     - 4.7
+   * - ``rst_reg_n``
+     - north, M5
+     - 1
+     - 74.700 to 74.700
+     - 78.060 to 78.060
+     - 25.0
+   * - ``rst_tree_n``
+     - north, M5
+     - 1
+     - 73.644 to 73.644
+     - 81.228 to 81.228
+     - 29.2
+   * - ``scan_clk``
+     - north, M5
+     - 1
+     - 73.836 to 73.836
+     - 78.252 to 78.252
+     - 26.0
+   * - ``scan_en``
+     - north, M5
+     - 1
+     - 71.820 to 71.820
+     - 82.764 to 82.764
+     - 32.5
+   * - ``scan_in[95:0]``
+     - north, M5
+     - 96
+     - 2.220 to 165.900
+     - 2.220 to 146.508
+     - 176.2
+   * - ``scan_out[95:0]``
+     - north, M5
+     - 96
+     - 84.396 to 99.564
+     - 65.004 to 90.732
+     - 55.9
+   * - ``test_mode``
+     - north, M5
+     - 1
+     - 71.724 to 71.724
+     - 80.844 to 80.844
+     - 30.7
 
 Clocks
 ------
@@ -142,10 +285,11 @@ pin of the clock: the flip-flops below the controller's mux, the
 controller's own flip-flops on the pin's net ahead of the mux, and the
 macros' clock pins. The earliest, latest and skew are taken over the
 flip-flops below the mux alone, the same sinks that the clock-tree check
-counts. The table is from ``make handoff`` (commit a8c3598, whose hand-off
-inputs are those of commit 4ee94e3) on the layout of commit 4ee94e3, the
-layout of release 1.0.1; a clean clone's ``make signoff`` at 4ee94e3 built
-a byte-identical routed DEF.
+counts. Of the 32,475 ``clk_tree`` flip-flops, 22,750 are clocked through
+one of the 1,388 functional clock gates (the down-FIFO store slots, the
+result queue entries and the transmit skid slots), which the tree builder
+balanced together with the others. The table is from ``make handoff`` at
+commit b4b11e2 on the layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -157,23 +301,23 @@ a byte-identical routed DEF.
      - Fast (ps)
    * - ``clk_tree``
      - 32,475, 6, 9
-     - 252.1, 246.6, 257.5, 10.8
-     - 196.5, 191.4, 201.4, 10.0
-     - 167.5, 162.0, 172.3, 10.2
+     - 249.0, 233.3, 264.1, 30.8
+     - 191.2, 177.9, 202.9, 25.0
+     - 160.7, 148.4, 171.4, 23.1
    * - ``clk_noc``
      - 679, 6, 1
-     - 122.1, 120.0, 126.2, 6.2
-     - 93.3, 91.9, 96.6, 4.8
-     - 78.0, 76.9, 81.0, 4.0
+     - 127.1, 124.6, 134.9, 10.3
+     - 96.3, 94.7, 103.3, 8.6
+     - 79.9, 77.7, 87.0, 9.2
    * - ``clk_reg``
      - 115, 0, 0
-     - 131.4, 130.1, 132.0, 1.8
-     - 99.2, 97.9, 99.7, 1.8
-     - 82.1, 80.5, 82.8, 2.3
+     - 117.3, 115.2, 118.0, 2.7
+     - 88.5, 86.2, 89.2, 3.0
+     - 73.5, 70.7, 74.5, 3.7
 
 The port budgets of the specification count from the mean arrival of the
 port's clock at the block's registers. For the link ports to keep their
-612 ps, the link layer's registers must be clocked at that mean, 252.1 ps
+612 ps, the link layer's registers must be clocked at that mean, 249.0 ps
 after the edge at the BUFx4's input at the slow corner. The six controller
 flip-flops sit about 27 ps after that edge, and they pull the ``clk_noc``
 mean 0.9 ps below the mean of its tree on the release 1.0 layout. From an ideal edge at the pin itself,
@@ -482,8 +626,8 @@ The port arcs of the views pass through no macro, because every port is
 registered at its pin, but the minimum-period arcs and every internal path
 through a link buffer, a stream buffer or a route table rest on that view.
 At the slow and fast corners they are estimates, as is every slack of the
-routed block. The worst macro slacks of the layout of commit 4ee94e3 (the
-layout of release 1.0.1; ``make report-macro-slack`` at commit a8c3598) are
+routed block. The worst macro slacks of the layout of release 1.1
+(``make report-macro-slack`` at commit b4b11e2) are
 listed below, from ``make report-macro-slack``: one mode and corner a
 session, with that corner's libraries and macro factors, on the flow's
 extraction of the routed layout. Functional and capture mode give the same
@@ -492,10 +636,10 @@ figures; shift mode gives the same hold figures and more setup room.
 ========  ============================  =====================================
 corner    launched by a macro (ps)      captured by a macro (ps)
 ========  ============================  =====================================
-SS setup  +135.3 (down route table)     +59.6 (down route table address)
-SS hold   +188.9 (injection buffer)     +129.5 (schedule table write data)
-FF setup  +441.0 (schedule table)       +466.9 (down route table address)
-FF hold   +144.7 (schedule table)       +37.1 (schedule table write data)
+SS setup  +167.0 (schedule table)       +83.0 (schedule table address)
+SS hold   +159.4 (link buffer 3)        +105.7 (link buffer 3 write address)
+FF setup  +448.6 (schedule table)       +468.6 (schedule table address)
+FF hold   +127.2 (link buffer 4)        +34.3 (link buffer 0 write data)
 ========  ============================  =====================================
 
 Its fault case, ``make report-macro-slack-fault``, names no macro and fails
