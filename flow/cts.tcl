@@ -237,6 +237,7 @@ foreach port {clk_tree clk_noc clk_reg scan_clk} {
     incr chain
   }
 }
+
 # Functional clock gate copies
 # A store slot's flip-flops lie along its FIFO's bit columns, about 90 um
 # from end to end, so one gate would need a tree of its own behind it and
@@ -244,7 +245,8 @@ foreach port {clk_tree clk_noc clk_reg scan_clk} {
 # that every copy drives one compact cluster of its flip-flops, placed in
 # the middle of them, and the copy takes the place of the leaf buffer.
 set gate_cluster_size [setting CTS_GATE_CLUSTER_SIZE 17]
-set gate_master [$db findMaster ICGx3_ASAP7_75t_$clock_flavour]
+set gate_cluster_span [expr {[setting CTS_GATE_CLUSTER_SPAN 40] * 1000}]
+set gate_master [$db findMaster ICGx5_ASAP7_75t_$clock_flavour]
 proc functional_gate {inst} {
   set name [plain_name $inst]
   expr {[string match ICG* [[$inst getMaster] getName]] && ![string match u_occ_* $name] && ![string match u_mux_* $name]}
@@ -265,47 +267,41 @@ foreach gate $functional_gates {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set count [expr {max(1, int(ceil(double([llength $sinks]) / $gate_cluster_size)))}]
 
-  # Clusters by k-means from seeds spread along the longer side
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set ordered [lsort -integer -index $axis $sinks]
-  set centres {}
-  for {set cluster 0} {$cluster < $count} {incr cluster} {
-    set seed [lindex $ordered [expr {int(($cluster + 0.5) * [llength $ordered] / $count)}]]
-    lappend centres [lrange $seed 1 2]
+  # Clusters by halving along the longer side until each holds at most the
+  # cluster size and spans at most the cluster span (half perimeter). k-means
+  # left clusters of up to 30 flip-flops, and halving by count alone left
+  # some of 16 over 80 um, whose clock slew at typical came near the
+  # sign-off's 60 ps.
+  set members {}
+  set pending [list $sinks]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending group]
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $group] <= $gate_cluster_size
+        && ($width + $height <= $gate_cluster_span || [llength $group] <= 4)} {
+      lappend members $group
+      continue
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $group]
+    set parts [expr {max(2, int(ceil(double([llength $group]) / $gate_cluster_size)))}]
+    set half [expr {int(ceil(double($parts) / 2)) * [llength $group] / $parts}]
+    lappend pending [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]
   }
-  for {set round 0} {$round < 8} {incr round} {
-    set members [lrepeat $count {}]
-    foreach sink $sinks {
-      lassign $sink iterm x y
-      set best 0
-      set best_distance 1e18
-      for {set cluster 0} {$cluster < $count} {incr cluster} {
-        lassign [lindex $centres $cluster] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$distance < $best_distance} {
-          set best $cluster
-          set best_distance $distance
-        }
-      }
-      lset members $best [concat [lindex $members $best] [list $sink]]
+  set count [llength $members]
+  set centres {}
+  foreach group $members {
+    set sx 0.0
+    set sy 0.0
+    foreach sink $group {
+      set sx [expr {$sx + [lindex $sink 1]}]
+      set sy [expr {$sy + [lindex $sink 2]}]
     }
-    for {set cluster 0} {$cluster < $count} {incr cluster} {
-      set group [lindex $members $cluster]
-      if {[llength $group] == 0} {
-        continue
-      }
-      set sx 0.0
-      set sy 0.0
-      foreach sink $group {
-        set sx [expr {$sx + [lindex $sink 1]}]
-        set sy [expr {$sy + [lindex $sink 2]}]
-      }
-      lset centres $cluster [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-    }
+    lappend centres [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
   }
 
   # The gate keeps the first cluster and each copy takes another
@@ -337,7 +333,7 @@ foreach gate $functional_gates {
     $driver setPlacementStatus PLACED
   }
 }
-puts "Clock tree: [llength $functional_gates] functional gates, $copies copies, at most $gate_cluster_size flip-flops a gate"
+puts "Clock tree: [llength $functional_gates] functional gates, $copies copies, at most $gate_cluster_size flip-flops and [expr {$gate_cluster_span / 1000}] um a gate"
 
 global_connect
 detailed_placement
