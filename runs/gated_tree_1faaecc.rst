@@ -62,8 +62,9 @@ capture   FF      +168.7       +8.6             +363.9, +35.8
 Against the flow's final stage of release 1.0.1 (runs/signoff_4ee94e3.rst),
 functional setup at SS rose from +41.9 to +54.7 ps and capture setup at SS
 from +28.7 to +41.0 ps; the ECO's hold repair added 429 and 35 buffers. The
-block has 101,114 placed cells (145,391), 21,877 um2 of design area, 4.6%
-SLVT, and 1,388 functional gates.
+block has 101,114 placed cells (145,391), 19,279.3 um2 of cell area
+(22,724.1; sign-off figures, runs/signoff_b4b11e2.rst), 4.6% SLVT, and
+1,388 functional gates.
 
 The own checks on this layout (the scripts of commit 54d1cdc): clock tree
 302.1 ps worst insertion and 30.8 ps worst skew (shift, SS), gated sinks
@@ -77,4 +78,6 @@ power,equiv,size,slack,clocks,electrical``) passed size, equivalence,
 electrical, slack and power before it was stopped in its clocks check, to
 leave the machine to the run that renews the record.
 
-Not run here: the whole sign-off, which the record run gives.
+The whole sign-off of this layout (runs/signoff_b4b11e2.rst) failed on the
+clock-pin slew at typical behind 12 of the gate copies, which the tree
+stage then mended.

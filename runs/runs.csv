@@ -12,4 +12,5 @@ release_1_0_1_progress,2026-12-24,c0e7b72,layout and sign-off timing group (not 
 signoff_c6bed70,2026-12-24,c6bed70,sign-off (make signoff --record on a clean clone; no --release),30.0,0,5.1,0,0,22690.5,signoff_c6bed70.rst
 eco_hold_margin_9d86f87,2026-12-24,6cc6c10,ECO stage variant 3 on the 9d86f87 layout (flow; not signed off),28.7,0,9.6,0,0,22724.1,eco_hold_margin_9d86f87.rst
 signoff_4ee94e3,2026-12-25,4ee94e3,sign-off release run (make signoff --release on a clean clone),30.2,0,8.5,0,0,22724.1,signoff_4ee94e3.rst
-gated_tree_1faaecc,2026-12-25,c3f96f7,final stage of the first gated layout (flow; tree variants on copies),41.0,0,8.6,0,0,21877,gated_tree_1faaecc.rst
+gated_tree_1faaecc,2026-12-25,c3f96f7,final stage of the first gated layout (flow; tree variants on copies),41.0,0,8.6,0,0,19279.3,gated_tree_1faaecc.rst
+signoff_b4b11e2,2026-12-25,b4b11e2,sign-off --record in the project folder (failed: clock slew at typical),34.9,0,8.3,0,0,19279.3,signoff_b4b11e2.rst
