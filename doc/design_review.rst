@@ -203,7 +203,7 @@ Liberty at SS and FF.
    * - G4
      - A bare ICGx1 driving a 66-flip-flop slot at SS gives 275 ps of delay, a 568 ps slew and a high phase 61 ps narrower than its input, with insertion near 540 ps.
      - serious
-     - A slot's flip-flops lie along its FIFO's bit columns, so the tree stage copies each gate and gives every copy one cluster of at most 17 of its flip-flops, in place of a leaf buffer. The tree balances gated and ungated sinks together.
+     - A slot's flip-flops lie along its FIFO's bit columns, so the tree stage copies each gate and gives every copy one cluster of at most 17 of its flip-flops within 40 um (half perimeter), in place of a leaf buffer. The tree balances gated and ungated sinks together.
      - ``make check-clock-tree`` (gated and ungated sinks apart), ``make check-pulse-width`` at gated sinks, sign-off electrical and slack
    * - G5
      - If every gate's test enable were ``scan_en``, the capture pulse gate would OR the PLL clock into ``scan_clk`` through shift.

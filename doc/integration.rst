@@ -11,8 +11,8 @@ mode constraints back and times them against the routed block before it
 finishes.
 
 The figures in these notes come from the views that ``make handoff`` built
-at commit b4b11e2 from the layout of release 1.1 (the layout inputs of
-commit c3f96f7, which the later commits leave unchanged), except where a
+at commit 2d01f82 from the layout of release 1.1 (the layout inputs of
+commit e3b676f, which the later commits leave unchanged), except where a
 section names another layout. The run record of the sign-off run gives the
 verdict and the open items.
 
@@ -286,10 +286,10 @@ controller's own flip-flops on the pin's net ahead of the mux, and the
 macros' clock pins. The earliest, latest and skew are taken over the
 flip-flops below the mux alone, the same sinks that the clock-tree check
 counts. Of the 32,475 ``clk_tree`` flip-flops, 22,750 are clocked through
-one of the 1,388 functional clock gates (the down-FIFO store slots, the
+one of the 2,076 functional clock gates (the down-FIFO store slots, the
 result queue entries and the transmit skid slots), which the tree builder
 balanced together with the others. The table is from ``make handoff`` at
-commit b4b11e2 on the layout of release 1.1.
+commit 2d01f82 on the layout of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -301,23 +301,23 @@ commit b4b11e2 on the layout of release 1.1.
      - Fast (ps)
    * - ``clk_tree``
      - 32,475, 6, 9
-     - 249.0, 233.3, 264.1, 30.8
-     - 191.2, 177.9, 202.9, 25.0
-     - 160.7, 148.4, 171.4, 23.1
+     - 246.6, 236.8, 257.6, 20.8
+     - 191.2, 183.8, 200.9, 17.2
+     - 162.3, 154.0, 172.0, 17.9
    * - ``clk_noc``
      - 679, 6, 1
-     - 127.1, 124.6, 134.9, 10.3
-     - 96.3, 94.7, 103.3, 8.6
-     - 79.9, 77.7, 87.0, 9.2
+     - 122.6, 121.5, 130.6, 9.1
+     - 94.0, 92.7, 100.5, 7.8
+     - 79.0, 77.6, 85.0, 7.4
    * - ``clk_reg``
      - 115, 0, 0
-     - 117.3, 115.2, 118.0, 2.7
-     - 88.5, 86.2, 89.2, 3.0
-     - 73.5, 70.7, 74.5, 3.7
+     - 112.6, 111.6, 113.3, 1.8
+     - 84.8, 83.9, 85.8, 1.9
+     - 70.2, 69.2, 71.3, 2.1
 
 The port budgets of the specification count from the mean arrival of the
 port's clock at the block's registers. For the link ports to keep their
-612 ps, the link layer's registers must be clocked at that mean, 249.0 ps
+612 ps, the link layer's registers must be clocked at that mean, 246.6 ps
 after the edge at the BUFx4's input at the slow corner. The six controller
 flip-flops sit about 27 ps after that edge, and they pull the ``clk_noc``
 mean 0.9 ps below the mean of its tree on the release 1.0 layout. From an ideal edge at the pin itself,
@@ -627,7 +627,7 @@ registered at its pin, but the minimum-period arcs and every internal path
 through a link buffer, a stream buffer or a route table rest on that view.
 At the slow and fast corners they are estimates, as is every slack of the
 routed block. The worst macro slacks of the layout of release 1.1
-(``make report-macro-slack`` at commit b4b11e2) are
+(``make report-macro-slack`` at commit 2d01f82) are
 listed below, from ``make report-macro-slack``: one mode and corner a
 session, with that corner's libraries and macro factors, on the flow's
 extraction of the routed layout. Functional and capture mode give the same
@@ -636,10 +636,10 @@ figures; shift mode gives the same hold figures and more setup room.
 ========  ============================  =====================================
 corner    launched by a macro (ps)      captured by a macro (ps)
 ========  ============================  =====================================
-SS setup  +167.0 (schedule table)       +83.0 (schedule table address)
-SS hold   +159.4 (link buffer 3)        +105.7 (link buffer 3 write address)
-FF setup  +448.6 (schedule table)       +468.6 (schedule table address)
-FF hold   +127.2 (link buffer 4)        +34.3 (link buffer 0 write data)
+SS setup  +160.4 (schedule table)       +95.1 (schedule table address)
+SS hold   +164.3 (link buffer 2)        +108.3 (link buffer 3 write data)
+FF setup  +446.8 (schedule table)       +474.2 (schedule table address)
+FF hold   +123.0 (link buffer 2)        +35.1 (link buffer 3 write data)
 ========  ============================  =====================================
 
 Its fault case, ``make report-macro-slack-fault``, names no macro and fails

@@ -351,9 +351,9 @@ workload.
 
 A gate's flip-flops lie along its FIFO's bit columns, about 90 um end to
 end, so the tree stage copies each gate, once for every cluster of at most
-17 of its flip-flops, and places the copy in the middle of its cluster,
-where it takes the place of a leaf buffer. The 343 gates of the RTL become
-1,388 in the layout. The tree is balanced over gated and ungated sinks
+17 of its flip-flops within 40 um (half perimeter), and places the copy
+(an ICGx5) in the middle of its cluster, where it takes the place of a
+leaf buffer. The 343 gates of the RTL become 2,076 in the layout. The tree is balanced over gated and ungated sinks
 together, to the limits of every domain (80 ps skew and 350 ps insertion
 from the clock port, through the controller and the gate).
 
