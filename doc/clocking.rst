@@ -84,9 +84,8 @@ derates, and no library minimum width is subtracted. It fails if an output
 falls under 45% of its clock's period, and its fault case, with controller
 B's test-clock OR made the kit's weakest NOR and loaded with 5 fF more, fails
 at 43.9%. On the layout of release 1.1 (``make check-pulse-width`` at
-commit b4b11e2) the narrowest phases were as below. Release 1.0.1 gave the
-same controller outputs to 0.1%, and its domains' flip-flops were at most
-0.2% narrower (runs/signoff_4ee94e3.rst).
+commit 2d01f82) the narrowest phases were as below. Release 1.0.1 gave
+every figure within 0.2% (runs/signoff_4ee94e3.rst).
 
 .. list-table::
    :header-rows: 1
@@ -95,14 +94,14 @@ same controller outputs to 0.1%, and its domains' flip-flops were at most
      - Controller outputs
      - Domains' flip-flops
    * - func, SS
-     - 49.2% A, 49.2% B
-     - 48.1% ``clk_tree``, 48.7% ``clk_noc``
+     - 49.2% A, 49.1% B
+     - 48.0% ``clk_tree``, 48.7% ``clk_noc``
    * - capture, SS
-     - 48.7% A, 48.6% B
-     - 47.5% ``clk_tree``, 48.1% ``clk_noc``
+     - 48.7% A, 48.7% B
+     - 47.4% ``clk_tree``, 48.2% ``clk_noc``
    * - func and capture, FF
      - 49.5% at worst
-     - 48.6% at worst
+     - 48.5% at worst
    * - shift, SS and FF
      - 49.8% at worst
      - 49.8% at worst
@@ -140,8 +139,8 @@ the transmit skid slots of the tree domain through clock gates of their own
 while the clock was low before it, and its test enable is ``scan_en``, so
 in shift every gated flip-flop is clocked. In capture ``scan_en`` is low and
 the enable decides, as in functional mode. The tree stage copies each of the
-343 gates once for every cluster of at most 17 of its flip-flops, so the
-layout has 1,388 of them, each beside its cluster and balanced with the
+343 gates once for every cluster of at most 17 of its flip-flops within
+40 um, so the layout has 2,076 of them, each beside its cluster and balanced with the
 ungated sinks of the domain.
 
 The gates' enables are timed like any other path, against the gate's clock
@@ -149,7 +148,7 @@ pin, which the edge reaches earlier than the gate's flip-flops. The shift
 mode's constant is on the scan flip-flops' SE pins, not on ``scan_en``, so
 the gates' test enables see the timed ``scan_en`` and every gated
 flip-flop has a rising clock edge in every mode. On the layout of release
-1.1, in the sign-off's timing sessions (commit c3f96f7, one mode and corner a
+1.1, in the sign-off's timing sessions (commit 2d01f82, one mode and corner a
 session):
 
 .. list-table::
@@ -160,31 +159,27 @@ session):
      - FF (ps)
      - Worst path
    * - Enable setup, func and capture
-     - +179.4
-     - +538.5
-     - ``gen_link[2].u_rx.state[0]`` to the enable of store slot 29
+     - +191.5
+     - +539.2
+     - ``gen_link[2].u_rx.state[0]`` to a copy of store slot 4's gate
    * - Enable hold, every mode
-     - +154.1
-     - +69.6
-     - ``gen_link[5].u_tx.skid_write`` to a copy of skid slot 0's gate
+     - +151.5
+     - +70.3
+     - ``write_ring[11]`` of link 0 to a copy of store slot 12's gate (SS); ``gen_link[4].u_tx.skid_write`` to a copy of skid slot 0's gate (FF)
    * - Test enable setup, shift
-     - +4,482.8
-     - +5,224.5
-     - ``scan_en`` to a copy of store slot 3's gate on link 2
-   * - Test enable hold, shift
-     - +308.2
-     - +165.8
-     - ``scan_en`` to store slot 22's gate on link 0
+     - +4,539.5
+     - +5,243.6
+     - ``scan_en`` to a copy of store slot 44's gate on link 1
 
 ``make check-pulse-width`` measures the narrowest phase at the gated
-flip-flops as a group of their own. On the same layout it was 48.1% in
-func and 47.5% in capture at SS, 48.9% and 48.7% at FF, and 49.8% in shift,
+flip-flops as a group of their own. On the same layout it was 48.0% in
+func and 47.5% in capture at SS, 48.7% and 48.5% at FF, and 49.8% in shift,
 each time a low phase. ``make check-clock-tree`` reports the gated and
-ungated sinks apart: in func at SS the gated ones lie between 233.1 and
-263.9 ps and the ungated ones between 236.7 and 259.1 ps, and the domain's
-worst insertion is 302.1 ps in shift. ``make check-scan-enable`` names every
+ungated sinks apart: in func at SS the gated ones lie between 236.6 and
+257.5 ps and the ungated ones between 237.1 and 253.6 ps, and the domain's
+worst insertion is 296.9 ps in shift, its worst skew 20.9 ps. ``make check-scan-enable`` names every
 gate's test-enable pin as an endpoint, and ``scan_en`` reaches the last of
-them 1,371.3 ps after its pin at SS.
+them 1,327.7 ps after its pin at SS.
 
 Tester protocol
 ~~~~~~~~~~~~~~~
@@ -416,7 +411,7 @@ controller. Every other relation in the mode is listed below.
      - set with ``scan_clk`` low and ``scan_en`` high and held through capture. The count is loaded only after the synchronized ``scan_en`` has fallen
    * - ``scan_en``, case analysis 0
      - untimed in this mode
-     - it falls with every clock stopped, and the first capture pulse comes at the fourth PLL edge after that at the earliest. On the routed layout of release 1.1 it reaches the 34,655 scan enable pins (the scan flip-flops', the controllers' and the 1,388 functional clock gates') between 147.6 and 1,400.6 ps after the pin at the slow corner, inside the window of 2,647 ps (three ``clk_noc`` periods less the setup uncertainty and 50 ps for the pin's setup), as ``make check-scan-enable`` reports
+     - it falls with every clock stopped, and the first capture pulse comes at the fourth PLL edge after that at the earliest. On the routed layout of release 1.1 it reaches the 35,343 scan enable pins (the scan flip-flops', the controllers' and the 2,076 functional clock gates') between 154.0 and 1,327.7 ps after the pin at the slow corner, inside the window of 2,647 ps (three ``clk_noc`` periods less the setup uncertainty and 50 ps for the pin's setup), as ``make check-scan-enable`` reports
    * - ``test_mode``, case analysis 1
      - untimed in this mode
      - static in test mode. It changes only in the tester's order, and the glitch-free muxes pass the change on their own falling-edge synchronizers

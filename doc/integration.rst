@@ -600,15 +600,29 @@ checks, which Clocking, resets and the two-clock buffers quotes.
 Power
 -----
 
-The sign-off command estimates the block's power from the switching
-activity of the bench's runs at the typical corner, with the macros at the
-power that the limits assume for them (2.5 mW for each link or stream
-buffer, 0.8 mW for each route table). In the closing run (commit d00a48a) it
-gave 147.4 mW. Its static drop analysis feeds the grid over the block's M7
-straps and found 1.54% (10.8 mV) on the worst rail, against the
-specification's 3% (18.9 mV). The straps are assumed to be held at the
-supply, so the top's own drop down to M7 comes on top of this figure, and
-the two levels must share the 3% between them.
+The sign-off command estimates the block's power at the typical corner
+from the switching activity of the bench's workload run on the routed
+netlist. For the macros it adds the power that the limits assume (2.5 mW
+for each link or stream buffer, 0.8 mW for each route table, 21.6 mW in
+all) to their own Liberty power. In the record run of release 1.1 (commit
+2d01f82) it gave 116.3 mW, against 148.2 mW for release 1.0.1:
+
+=============  =============  ===========
+Part           Release 1.0.1  Release 1.1
+=============  =============  ===========
+Macros         74.7 mW        74.8 mW
+Sequential     45.2 mW        19.8 mW
+Clock network  18.6 mW        13.0 mW
+Combinational  9.7 mW         8.7 mW
+Leakage        1.4 mW         1.5 mW
+Total          148.2 mW       116.3 mW
+=============  =============  ===========
+
+Its static drop analysis feeds the grid over the block's M7 straps and found
+1.67% (11.7 mV) on the worst rail, against the specification's 3%
+(18.9 mV). The straps are assumed to be held at the supply, so the top's
+own drop down to M7 comes on top of this figure, and the two levels must
+share the 3% between them.
 
 Estimates
 ---------

@@ -14,3 +14,4 @@ eco_hold_margin_9d86f87,2026-12-24,6cc6c10,ECO stage variant 3 on the 9d86f87 la
 signoff_4ee94e3,2026-12-25,4ee94e3,sign-off release run (make signoff --release on a clean clone),30.2,0,8.5,0,0,22724.1,signoff_4ee94e3.rst
 gated_tree_1faaecc,2026-12-25,c3f96f7,final stage of the first gated layout (flow; tree variants on copies),41.0,0,8.6,0,0,19279.3,gated_tree_1faaecc.rst
 signoff_b4b11e2,2026-12-25,b4b11e2,sign-off --record in the project folder (failed: clock slew at typical),34.9,0,8.3,0,0,19279.3,signoff_b4b11e2.rst
+signoff_2d01f82,2026-12-25,2d01f82,sign-off --record in the project folder (SIGNOFF PASS; no --release),38.9,0,8.7,0,0,19491.4,signoff_2d01f82.rst
