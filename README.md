@@ -23,24 +23,26 @@ clocked only in the cycle that writes it, through a clock gate of its own,
 and its hold multiplexer is gone. Power on the workload fell from 148.2 to
 116.3 mW, the synthesized cells from 126,801 to 82,270,
 and the outline was derived again at 53% and 1.6:1 (155.142 by 248.130 um).
-Release 1.1 is **not signed off yet**. The sign-off run that renews the
-record on its layout ended in **SIGNOFF PASS** with 28 checks passed
-(runs/signoff_2d01f82.rst), and every own check passes with its fault case
-on the same layout; the release run, one whole `make signoff` with the
-release bars on a clean clone, has not been made.
+Release 1.1 is **signed off**: commit 2391350, tagged `v1.1`, whose
+release run on a clean clone gave **SIGNOFF PASS** with `--release`, 29
+checks, every figure equal to its record, and every own check passing with
+its fault case (runs/signoff_2391350.rst). Later commits on main change
+records and documents only.
 
-The signed-off release is **1.0.1**: commit 4ee94e3, tagged `v1.0.1`,
-whose release run on a clean clone gave SIGNOFF PASS with `--release`, 29
-checks (runs/signoff_4ee94e3.rst). To rebuild it, check out that commit
-into a clean clone and run `make signoff` there. Release 1.0 is commit
-5ee584d, tagged `v1.0`, whose layout inputs are those of d00a48a (closing
-run runs/signoff_d00a48a.rst); it rebuilds the same way.
+Release 1.0.1 is commit 4ee94e3, tagged `v1.0.1`, whose release run on a
+clean clone gave SIGNOFF PASS with `--release`, 29 checks
+(runs/signoff_4ee94e3.rst). To rebuild it, check out that commit into a
+clean clone and run `make signoff` there. Release 1.0 is commit 5ee584d,
+tagged `v1.0`, whose layout inputs are those of d00a48a (closing run
+runs/signoff_d00a48a.rst); it rebuilds the same way, as does release 1.1
+from its tag.
 
 ## Targets and results
 
-"Release 1.1" figures are from the record run on main's layout
-(runs/signoff_2d01f82.rst) and the own checks and hand-off on the same
-layout at commit 2d01f82. "Release 1.0.1" figures are from its release run
+"Release 1.1" figures are from its release run (runs/signoff_2391350.rst),
+whose layout and figures equal those of the record run
+(runs/signoff_2d01f82.rst), and from the hand-off in the release run's
+clone. "Release 1.0.1" figures are from its release run
 (runs/signoff_4ee94e3.rst).
 
 | Target (specification) | Release 1.1 | Release 1.0.1 | Run |
@@ -64,7 +66,7 @@ layout at commit 2d01f82. "Release 1.0.1" figures are from its release run
 | Coverage 90% of lines and branches | 98.75% and 97.47% | 98.75% and 97.50% | sign-off coverage |
 | Mutants 85% of 30 and 70% of 20 in control logic | 29 of 30 and 18 of 20; survivors 99 and 105 proved to change no port | 28 of 30, 18 of 20 | sign-off mutants, `make prove-mutants` |
 | DRC (no class beyond a stock block's), LVS, antennas | no marker beyond the 42,636 stock-class markers; LVS 7 of 7; antennas N/A (no kit rules), none in the router | 47,665 stock-class markers | sign-off |
-| Full sign-off in every mode | SIGNOFF PASS, 28 checks passed, without `--release` (record run) | SIGNOFF PASS with `--release`, 29 checks | record run; release run |
+| Full sign-off in every mode | SIGNOFF PASS with `--release`, 29 checks | SIGNOFF PASS with `--release`, 29 checks | release runs |
 
 ## Building and testing
 
@@ -113,21 +115,30 @@ fresh checkout start without one and build into a plain folder.
 
 ## Sign-off
 
-The record run of release 1.1 is `signoff run signoff/cru.toml -j 8
---record` in the project folder at commit 2d01f82, on the layout that
-`make gds` built from the layout inputs of commit e3b676f, with the locked
-limits beside it (runs/signoff_2d01f82.rst). It took 77 minutes and
-ended in **SIGNOFF PASS**, 28 checks passed, and it renewed
-runs/signoff.csv for the figures that release 1.1 moves on purpose (power,
-cells, areas, outline, slacks, wire length). The own checks passed with
-their fault cases on the same layout: floorplan, clock tree, scan enable
-window, scan shift, four-state reset, SLVT share, down latency, the mutant
-proofs and the pulse width. The release run, `make signoff` on a clean clone
-(which adds `--release` when `signoff/pending` is empty and compares the
-record), has not been made for release 1.1. The record run before it, on
-the first gated layout, failed the clock-pin slew at typical (75.5 ps
-against 60 ps) behind 12 gate copies (runs/signoff_b4b11e2.rst), which
-the tree stage then mended.
+The release run of 1.1 is `make signoff SIGNOFF_CORES=8` on a clean clone
+of commit 2391350, with the locked limits beside it and `build/` a link to
+an empty folder (runs/signoff_2391350.rst). It took 2 hours 24 minutes,
+with up to 13.0 GB in one process: 21 minutes to GDS on 4 threads, 32
+minutes of the project's own checks with their fault cases, and 91 minutes
+of the whole sign-off (`signoff run signoff/cru.toml -j 8 --release`, which
+the Makefile chose because `signoff/pending` is empty). It ended in
+**SIGNOFF PASS** with the release bars: 29 checks passed, the lock among
+them, and the record check found all 17 recorded figures equal to
+runs/signoff.csv. Every own check passed with its fault case: floorplan,
+clock tree, scan enable window, scan shift, four-state reset, SLVT share,
+down latency, the mutant proofs and the pulse width. In the same clone,
+`make handoff handoff-trial check-handoff-readback-fault` built every view
+and passed.
+
+The record that the release run compared against was written by
+`signoff run signoff/cru.toml -j 8 --record` in the project folder at
+commit 2d01f82 (runs/signoff_2d01f82.rst, SIGNOFF PASS, 28 checks), on the
+layout that `make gds` built from the layout inputs of commit e3b676f,
+which commit 2391350 keeps. It renewed runs/signoff.csv for the figures
+that release 1.1 moves on purpose (power, cells, areas, outline, slacks,
+wire length). The record run before it, on the first gated layout, failed
+the clock-pin slew at typical (75.5 ps against 60 ps) behind 12 gate
+copies (runs/signoff_b4b11e2.rst), which the tree stage then mended.
 
 The release run of 1.0.1 is `make signoff SIGNOFF_CORES=8` on a clean clone
 of commit 4ee94e3, with the locked limits beside it and `build/` a link to
@@ -146,7 +157,7 @@ built every view and passed both read-backs (0 register clock pins
 unclocked in 12 readings) and the controllers' netlist run, and
 `make handoff-trial` passed at both corners.
 
-The record that the release run compared against was written by
+The record that the release run of 1.0.1 compared against was written by
 `make signoff SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record` on a clean clone of
 commit c6bed70 (runs/signoff_c6bed70.rst, SIGNOFF PASS, 28 checks), on the
 layout of commit 9d86f87, which the ECO stage of 4ee94e3 then changed
@@ -158,8 +169,6 @@ clone of commit d00a48a, 4 hours 2 minutes, SIGNOFF PASS
 
 Known weaknesses, listed here and not failing a check:
 
-- Release 1.1 is not signed off: its release run on a clean clone has not
-  been made.
 - Size: 82,270 synthesized cells (release 1.0.1: 126,801), against the
   planned 48,000. The whole-packet admission of the down path needs 53-word
   down FIFOs, which are flip-flops (plan, Size). Nothing was padded or cut
@@ -175,10 +184,13 @@ Known weaknesses, listed here and not failing a check:
   the clock gate, not the kit's cell.
 - Functional hold fell against release 1.0.1, both met: at FF from +9.7 to
   +8.7 ps, on a scan path between two store slots, and at SS from
-  +32.3 to +27.6 ps (runs/signoff_2d01f82.rst). A hold repair at global
-  routing that stops nearer its target on the link inputs has not been
-  tried; the link inputs' setup at SS rose against release 1.0.1 without
-  it.
+  +32.3 to +27.6 ps (runs/signoff_2d01f82.rst).
+- The link inputs hold about 19 ps more than their hold target at FF,
+  which costs their setup at SS, since their hold buffers go in after the
+  tree with a 10 ps margin on placement estimates. A trial with no margin
+  there gained 5.8 ps of their setup and lost 3.5 ps of the worst hold at
+  FF (runs/hold_margin_e3b676f.rst, flow figures only); release 1.1 keeps
+  the margin.
 - The ECO stage's margins (40 ps of setup, 10 ps more hold on the register
   domain) were chosen from trials on the layout of commit 9d86f87.
 - The tree stage copies the RTL's 343 clock gates into 2,076, one for every
