@@ -1,9 +1,10 @@
 // Down path. The six link down FIFOs and the root result stream are its
 // sources. Each down header gets its route from the down table, as early as
-// the receive pin register when the source has nothing older to look up, and
-// is admitted to the broadcast register only when every destination in its
-// mask is free and has room for the whole packet. Admitted packets then share
-// the broadcast register one word per cycle, round-robin among sources.
+// the receive pin register when the source has nothing older to look up. Its
+// destinations are the links of its down mask that are Up, and the cores,
+// and it is admitted to the broadcast register only when each of them is free
+// and has room for the whole packet. Admitted packets then share the
+// broadcast register one word per cycle, round-robin among sources.
 module cru_down
   import cru_pkg::*;
 (
@@ -137,6 +138,7 @@ module cru_down
   logic [SOURCES-1:0] held_none;
   logic [SOURCES-1:0][1:0] routes;
   logic [SOURCES-1:0][1:0][TARGETS-1:0] route_mask;
+  logic [SOURCES-1:0][TARGETS-1:0] dest_mask;
   logic [SOURCES-1:0][1:0] route_send;
   logic [SOURCES-1:0] busy;
   logic [SOURCES-1:0] sending;
@@ -301,7 +303,6 @@ module cru_down
   // the header length instead of comparing two numbers.
   logic [TARGETS-1:0] owned;
   logic [TARGETS-1:0] bc_target;
-  logic [TARGETS-1:0] target_up;
   logic [TARGETS-1:0][8:0] target_count;
   logic [TARGETS-1:0][MAX_DATA_WORDS:0] room_above;
 
@@ -311,10 +312,8 @@ module cru_down
       owned = owned | owns[s];
     end
     for (int d = 0; d < LINKS; d++) begin
-      target_up[d] = link_up[d];
       target_count[d] = 9'(tx_credits[d]);
     end
-    target_up[LINKS] = 1'b1;
     target_count[LINKS] = 9'(ej_space);
   end
 
@@ -329,9 +328,9 @@ module cru_down
 
   // Whether the head packet fits. The room is worked out for every length
   // from registers alone, so that the header word only selects one flag late
-  // in the cycle. The link state and channel ownership do not depend on the
-  // length and are checked apart. Lengths over 32 count as 32, so bit 5 alone
-  // selects the last flag.
+  // in the cycle. Channel ownership does not depend on the length and is
+  // checked apart. Lengths over 32 count as 32, so bit 5 alone selects the
+  // last flag.
   localparam int MASK_HALF = MAX_DATA_WORDS / 2 + 1;
 
   logic [SOURCES-1:0] targets_free;
@@ -344,7 +343,7 @@ module cru_down
     for (int s = 0; s < SOURCES; s++) begin
       targets_free[s] = 1'b1;
       for (int d = 0; d < TARGETS; d++) begin
-        if (route_mask[s][0][d] && (!target_up[d] || owned[d])) begin
+        if (dest_mask[s][d] && owned[d]) begin
           targets_free[s] = 1'b0;
         end
       end
@@ -444,7 +443,7 @@ module cru_down
         sending_next[s] = route_send[s][0];
         left_next[s] = head_length[s];
         if (header_taken[s] && route_send[s][0] && head_length[s] != 6'd0) begin
-          owns_next[s] = route_mask[s][0];
+          owns_next[s] = dest_mask[s];
         end else begin
           owns_next[s] = '0;
         end
@@ -491,12 +490,18 @@ module cru_down
   // list moves up when its head header is taken. Both outcomes are prepared
   // and the late header_taken picks one. A route arrives only while fewer
   // than two are held, so the second entry is written on every arrival
-  // behind a held route and never waits for header_taken. room_mask repeats
-  // the mask of the head route for the room check alone, in two copies,
-  // because that check loads each bit 33 times.
+  // behind a held route and never waits for header_taken.
+  // dest_mask is the mask of the head route less the links that are not Up.
+  // The link state is taken into it at the edge, so that link_up, which comes
+  // from the ports at the die edge, stays off the admission path. A link that
+  // goes down is therefore still a destination for one cycle, and its
+  // transmit port drops that packet. room_mask repeats dest_mask for the room
+  // check alone, in two copies, because that check loads each bit 33 times.
   logic route_send_new;
+  logic [TARGETS-1:0] up_targets;
 
   assign route_send_new = route_taken && (route.down != '0);
+  assign up_targets = {1'b1, link_up};
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SOURCES; s++) begin
@@ -522,7 +527,8 @@ module cru_down
 
       route_mask[s][0] <= header_taken[s] ? mask_moved : mask_kept;
       route_send[s][0] <= header_taken[s] ? send_moved : send_kept;
-      room_mask[s] <= header_taken[s] ? {2{mask_moved}} : {2{mask_kept}};
+      dest_mask[s] <= header_taken[s] ? mask_moved & up_targets : mask_kept & up_targets;
+      room_mask[s] <= header_taken[s] ? {2{mask_moved & up_targets}} : {2{mask_kept & up_targets}};
       if (route_arrives[s] && routes[s] != 2'd0) begin
         route_mask[s][1] <= route.down;
         route_send[s][1] <= route_send_new;
@@ -569,7 +575,7 @@ module cru_down
         source_mask[s] = owns[s];
         source_last[s] = (left[s] == 6'd1);
       end else begin
-        source_mask[s] = route_mask[s][0];
+        source_mask[s] = dest_mask[s];
         source_last[s] = (head_length[s] == 6'd0);
       end
       send_word = send_word | (send_source[s] & {64{word_grant[s]}});

@@ -2,7 +2,9 @@
 // restart marker, else the down word from the broadcast register, else an up
 // word from the skid buffer if an up credit is held, and the pin register
 // follows it. A restart clears both credit counters and drops the rest of any
-// packet being sent, on both channels, up to its announced length.
+// packet being sent, on both channels, up to its announced length. While the
+// link is not Up, a packet that has not started is dropped whole, so that
+// neither the scheduler nor the down path waits for this port.
 module cru_link_tx
   import cru_pkg::*;
 #(
@@ -118,13 +120,23 @@ module cru_link_tx
   logic marker;
   logic down_dropping;
   logic down_take;
+  logic up_discard_header;
+  logic up_discard_word;
   logic up_discard;
   logic up_send;
 
+  // The down path stops sending to a link that is not Up one cycle after it
+  // goes down, so a header that arrives while the link is not Up is dropped
+  // here with the rest of its packet.
   assign marker = send_request || send_reply;
-  assign down_dropping = down_drop || clear_credits;
+  assign down_dropping = down_drop || clear_credits || !link_up;
   assign down_take = dn_valid && !down_dropping;
-  assign up_discard = head_valid && (up_drop != 6'd0);
+
+  // An up header at the head while the link is not Up is dropped with the
+  // data words that its length announces, without credits
+  assign up_discard_header = head_valid && head_sop && !link_up;
+  assign up_discard_word = head_valid && (up_drop != 6'd0);
+  assign up_discard = up_discard_header || up_discard_word;
   assign up_send = head_valid && (up_drop == 6'd0) && (up_credits != 8'd0) && link_up
                    && !clear_credits && !marker && !dn_valid;
   assign skid_pop = up_send || up_discard;
@@ -177,7 +189,8 @@ module cru_link_tx
       end else if (up_send && up_left != 6'd0) begin
         up_left <= up_left - 6'd1;
       end
-      up_drop <= up_drop - 6'(up_discard) + (clear_credits ? up_left : 6'd0);
+      up_drop <= up_drop - 6'(up_discard_word) + (up_discard_header ? head_header.length : 6'd0)
+                 + (clear_credits ? up_left : 6'd0);
 
       if (clear_credits) begin
         down_open <= 1'b0;
