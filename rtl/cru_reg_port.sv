@@ -140,8 +140,7 @@ module cru_reg_port
     end
   end
 
-  // The reset is asserted without a clock edge, and it takes the acknowledge
-  // down with it instead of at the next edge.
+  // The acknowledge falls with rst, one edge before its register clears
   assign reg_ack = acknowledge && !rst_reg;
 
   always_ff @(posedge clk_reg) begin

@@ -1,4 +1,5 @@
-// Reset synchronizer, asserted with the pin and released two edges after it rises
+// Reset synchronizer, caught from the pin at any phase and asserted and
+// released only at edges of its own clock
 module cru_reset_sync (
   input  logic clk,
   input  logic rst_n,
@@ -8,6 +9,8 @@ module cru_reset_sync (
 
   logic first_n;
   logic second_n;
+  logic third;
+  logic fourth;
 
   // Kit flip-flops with asynchronous set and clear, so the reset also holds
   // in simulation when the pin is low from time zero without an edge. The
@@ -29,7 +32,17 @@ module cru_reset_sync (
     .QN(second_n)
   );
 
+  // Registered assertion
+  // The pin sets u_second at any phase of the clock, so we pass it through
+  // two more flip-flops before it reaches the domain. Every other register
+  // then sees rst change only at an edge, and a register that the reset keeps
+  // holds either its old or its new value, never a mix of the two.
+  always_ff @(posedge clk) begin
+    third <= ~second_n;
+    fourth <= third;
+  end
+
   // Scan owns every register in test mode
-  assign rst = ~second_n & ~test_mode;
+  assign rst = fourth & ~test_mode;
 
 endmodule

@@ -29,7 +29,7 @@ module reset_pulse (
   input logic rst_n
 );
   logic rst;
-  logic started = 1'b0;
+  logic [1:0] started = 2'b00;
   logic [1:0] seen = 2'b00;
 
   cru_reset_sync u_sync (
@@ -40,16 +40,17 @@ module reset_pulse (
   );
 
   always_ff @(posedge clk) begin
-    started <= 1'b1;
+    started <= (started == 2'b11) ? started : started + 2'b01;
     seen <= {seen[0], rst};
   end
 
-  // The pin is low at power-up
+  // The pin is low at power-up, and the two stages without a set hold
+  // unknown values until it has been clocked through them
   always_comb begin
-    if (!started) assume (!rst_n);
+    if (started == 2'b00) assume (!rst_n);
   end
 
   always_ff @(posedge clk) begin
-    if (started && seen == 2'b01) assert (rst);
+    if (started == 2'b11 && seen == 2'b01) assert (rst);
   end
 endmodule
