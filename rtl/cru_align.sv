@@ -5,6 +5,9 @@
 // cycle they all hold it and the result queue has room for every word in flight,
 // so the combine tree never stalls. A class with more contributors than leaves
 // runs at half rate, with its second pass fed back from the tree at a fixed delay.
+// Such a packet may start while second passes of the packet before are still
+// due, and its header then follows them at that same delay, so that the slots
+// left free at the end of a packet carry the first passes of the next one.
 module cru_align
   import cru_pkg::*;
 #(
@@ -187,7 +190,19 @@ module cru_align
   logic [SOURCES-1:0] packet_rest;
   logic packet_two_pass;
   header_t packet_head;
+  logic [LINKS:0] start_dest;
   logic [SECOND_DELAY-1:0] second_due;
+  logic [SECOND_DELAY-1:0] header_due;
+  logic header_owed;
+  logic header_echo;
+  logic cand_late_ok;
+
+  // Second passes in progress
+  logic [SOURCES-1:0] second_rest;
+  logic [2:0] second_op;
+  logic [1:0] second_kind;
+  logic [SOURCES-1:0][6:0] second_addr;
+  logic [SOURCES-1:0] header_unpaid;
 
   // Queue room
   logic [ROOM_BITS-1:0] room;
@@ -220,7 +235,12 @@ module cru_align
   logic issue;
   logic slot_free;
   logic start;
+  logic header_start;
+  logic header_now;
+  logic header_late;
+  logic defer;
   logic header_slot;
+  logic second_load;
   logic flush_now;
   logic flush_behind;
 
@@ -229,11 +249,23 @@ module cru_align
   assign passes_due = |second_due;
   assign room_ok = room > ROOM_BITS'(room_taken);
   assign all_words = &(word_here | ~packet_mask);
-  assign issue = !second_now && packet_open && all_words && room_ok;
-  assign slot_free = !packet_open && !passes_due;
-  assign start = slot_free && (cand_state == CAND_READY)
+  assign header_late = header_due[0];
+  assign issue = !second_now && !header_late && packet_open && all_words && room_ok;
+  assign slot_free = !packet_open && !passes_due && !header_owed;
+
+  // A two-pass packet or a barrier may start in a slot without a second pass
+  // while passes of the packet before are still due, as long as its first group
+  // reads none of their sources. Its header is issued SECOND_DELAY cycles later,
+  // after the last of those passes, to keep the queue in order. Any other
+  // packet starts only once no second pass is due.
+  assign start = !packet_open && !header_owed && !second_now && (cand_state == CAND_READY)
+              && ((cand_late_ok && ((cand_first & second_rest) == '0)) || !passes_due)
               && ((cand_action == ACTION_UNROUTED) || room_ok);
-  assign header_slot = start && (cand_action != ACTION_UNROUTED);
+  assign header_start = start && (cand_action != ACTION_UNROUTED);
+  assign header_now = header_start && !passes_due;
+  assign defer = header_start && passes_due;
+  assign header_slot = header_now || header_late;
+  assign second_load = header_late || header_echo;
   assign flush_now = (cand_state == CAND_FLUSH);
   assign flush_behind = !slot_free && (packet_head.cls == flush_class);
 
@@ -251,6 +283,8 @@ module cru_align
 
   // Per-source actions
   logic [SOURCES-1:0] busy;
+  logic [SOURCES-1:0] first_read;
+  logic [SOURCES-1:0] second_read;
   logic [SOURCES-1:0] read_word;
   logic [SOURCES-1:0] step_check;
   logic [SOURCES-1:0] take;
@@ -263,9 +297,11 @@ module cru_align
 
   always_comb begin
     for (int source = 0; source < SOURCES; source++) begin
-      busy[source] = (packet_open && packet_mask[source]) || (passes_due && packet_rest[source]);
-      read_word[source] = (second_now && packet_rest[source])
-                       || (issue && (packet_two_pass ? packet_first[source] : packet_mask[source]));
+      busy[source] = (packet_open && packet_mask[source])
+                  || (passes_due && (packet_rest[source] || second_rest[source]));
+      first_read[source] = issue && (packet_two_pass ? packet_first[source] : packet_mask[source]);
+      second_read[source] = second_now && second_rest[source];
+      read_word[source] = first_read[source] || second_read[source];
       step_check[source] = issue && packet_mask[source];
       take[source] = (start && cand_mask[source]) || (flush_now && flush_mask[source]);
       begin_words[source] = start && (cand_action == ACTION_START) && cand_mask[source];
@@ -276,10 +312,11 @@ module cru_align
       read_head[source] = (take[source] && after_here[source]) || fetch[source];
       follow[source] = !head_valid[source] && (head_read[source] == '0)
                     && (owed[source] == '0) && (consumed[source] == '0) && (pop[source] == '0)
-                    && !busy[source];
-      if (read_word[source] || begin_words[source]) begin
+                    && !busy[source] && !header_unpaid[source];
+      if (read_word[source] || (begin_words[source] && !(defer && second_rest[source]))
+          || (header_late && header_unpaid[source])) begin
         consume_amount[source] = 6'd1;
-      end else if (take[source]) begin
+      end else if (take[source] && !begin_words[source]) begin
         consume_amount[source] = head[source].length + 6'd1;
       end else begin
         consume_amount[source] = 6'd0;
@@ -298,7 +335,9 @@ module cru_align
 
   always_ff @(posedge clk) begin
     for (int source = 0; source < SOURCES; source++) begin
-      if (read_word[source]) begin
+      if (second_read[source]) begin
+        src_rd_addr[source] <= second_addr[source];
+      end else if (first_read[source]) begin
         src_rd_addr[source] <= read_addr[source];
       end else if (head_valid[source]) begin
         src_rd_addr[source] <= after_addr[source];
@@ -365,11 +404,40 @@ module cru_align
           if (step_check[source]) begin
             check_addr[source] <= check_addr[source] + 7'd1;
           end
-          if (read_word[source]) begin
+          if (first_read[source]) begin
             read_addr[source] <= read_addr[source] + 7'd1;
           end
         end
       end
+    end
+  end
+
+  // The rest group of a packet reads from its own pointer, because its second
+  // passes may still be due when the next packet sets the word pointers. The
+  // pointer is taken over with the header, before the first second pass.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      second_addr <= '0;
+    end else begin
+      for (int source = 0; source < SOURCES; source++) begin
+        if (second_load && packet_rest[source]) begin
+          second_addr[source] <= read_addr[source];
+        end else if (second_read[source]) begin
+          second_addr[source] <= second_addr[source] + 7'd1;
+        end
+      end
+    end
+  end
+
+  // A header taken while second passes still read the same source is counted
+  // only with the header slot, because pops free the buffer in order.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      header_unpaid <= '0;
+    end else if (defer) begin
+      header_unpaid <= begin_words & second_rest;
+    end else if (header_late) begin
+      header_unpaid <= '0;
     end
   end
 
@@ -528,6 +596,7 @@ module cru_align
       cand_first <= first_group;
       cand_rest <= contrib & ~first_group;
       cand_two_pass <= contributors > 4'(LEAVES);
+      cand_late_ok <= routed && !differ && ((contributors > 4'(LEAVES)) || (cand_head.length == '0));
       if (cand_route.root) begin
         cand_dest <= (LINKS + 1)'(1) << ROOT_DEST;
       end else begin
@@ -565,13 +634,27 @@ module cru_align
     if (rst) begin
       words_left <= '0;
       second_due <= '0;
+      header_due <= '0;
+      header_owed <= 1'b0;
+      header_echo <= 1'b0;
       packet_mask <= '0;
       packet_first <= '0;
       packet_rest <= '0;
       packet_two_pass <= 1'b0;
+      second_rest <= '0;
     end else begin
       second_due <= {issue && packet_two_pass, second_due[SECOND_DELAY-1:1]};
-      if (header_slot) begin
+      header_due <= {defer, header_due[SECOND_DELAY-1:1]};
+      if (defer) begin
+        header_owed <= 1'b1;
+      end else if (header_late) begin
+        header_owed <= 1'b0;
+      end
+      header_echo <= header_now;
+      if (second_load) begin
+        second_rest <= packet_rest;
+      end
+      if (header_start) begin
         words_left <= (cand_action == ACTION_START) ? cand_result.length : 6'd0;
         packet_mask <= cand_mask;
         packet_first <= cand_first;
@@ -584,8 +667,13 @@ module cru_align
   end
 
   always_ff @(posedge clk) begin
-    if (header_slot) begin
+    if (header_start) begin
       packet_head <= cand_result;
+      start_dest <= cand_dest;
+    end
+    if (second_load) begin
+      second_op <= packet_head.op;
+      second_kind <= packet_head.kind;
     end
   end
 
@@ -596,7 +684,7 @@ module cru_align
       room_taken <= 1'b0;
     end else begin
       room <= room - ROOM_BITS'(room_taken) + ROOM_BITS'(queue_taken);
-      room_taken <= issue || header_slot;
+      room_taken <= issue || header_start;
     end
   end
 
@@ -606,7 +694,7 @@ module cru_align
       count_mismatch <= 1'b0;
       count_unrouted <= 1'b0;
     end else begin
-      count_mismatch <= header_slot && cand_count;
+      count_mismatch <= header_start && cand_count;
       count_unrouted <= start && (cand_action == ACTION_UNROUTED);
     end
   end
@@ -646,14 +734,18 @@ module cru_align
 
   always_ff @(posedge clk) begin
     if (second_now) begin
-      line[0].mask <= packet_rest;
+      line[0].mask <= second_rest;
     end else if (packet_two_pass) begin
       line[0].mask <= packet_first;
     end else begin
       line[0].mask <= packet_mask;
     end
-    line[0].head <= header_slot ? cand_result : packet_head;
-    line[0].dest <= cand_dest;
+    line[0].head <= header_start ? cand_result : packet_head;
+    if (second_now) begin
+      line[0].head.op <= second_op;
+      line[0].head.kind <= second_kind;
+    end
+    line[0].dest <= header_late ? start_dest : cand_dest;
     for (int stage = 1; stage < LINE_STAGES; stage++) begin
       line[stage].mask <= line[stage - 1].mask;
       line[stage].head <= line[stage - 1].head;
