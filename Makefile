@@ -144,6 +144,21 @@ check-down-latency:
 	grep '^BENCH' $(LATENCY_DIR)/routes.log | tail -1 | grep -qx 'BENCH PASS'
 	grep '^FIGURE down_latency_cycles' $(LATENCY_DIR)/routes.log
 
+# A reset pin that falls just before an edge in one copy of the two-clock
+# buffers and the register port and just after it in another must leave both
+# copies equal after that edge, outside the synchronizers. The bench also runs
+# the RTL with the asynchronous assertion put back, which must fail.
+.PHONY: check-reset-split
+check-reset-split:
+	FLOW_HOME=$(FLOW_HOME) tests/unit/resets/run.sh $(CHECK_DIR)/reset_split
+
+# The bench's two_pass run at 5 and 6 leaves, on copies of the RTL whose top
+# has that default, since the sign-off bench runs the design's 4 leaves
+.PHONY: bench-two-pass-leaves
+bench-two-pass-leaves:
+	tb/two_pass_leaves.sh 5 $(BUILD)/two_pass_leaves/5
+	tb/two_pass_leaves.sh 6 $(BUILD)/two_pass_leaves/6
+
 # The bench's capture run, which holds on the RTL alone, so the sign-off
 # configuration does not list it
 CAPTURE_DIR := $(BUILD)/checks/capture
@@ -236,7 +251,7 @@ signoff-early: $(PLACE_DIR)/place_detail.def
 	$(SIGNOFF) --early $(PLACE_DIR)/place_detail.def --out $(BUILD)/signoff/early
 
 # The README's test command
-test: signoff-bench bench-capture occ-tb prove-mutants check-reset-x check-cases place check-floorplan-fault equiv-placed signoff-early check-vt-share check-scan-shift
+test: signoff-bench bench-capture occ-tb prove-mutants check-reset-x check-reset-split check-cases place check-floorplan-fault equiv-placed signoff-early check-vt-share check-scan-shift
 	@echo "test: every step passed"
 
 # The whole sign-off, from a clean checkout to GDS, and the own checks that
@@ -259,6 +274,8 @@ signoff: $(ROUTE_DIR)/$(TOP).gds
 	scripts/listed.sh scan_enable $(MAKE) check-scan-enable check-scan-enable-fault || status=1; \
 	scripts/listed.sh scan_shift $(MAKE) check-scan-shift $(FINAL_CHECKS) || status=1; \
 	scripts/listed.sh reset_x $(MAKE) check-reset-x check-reset-x-netlist $(FINAL_CHECKS) || status=1; \
+	scripts/listed.sh reset_split $(MAKE) check-reset-split || status=1; \
+	scripts/listed.sh two_pass_leaves $(MAKE) bench-two-pass-leaves || status=1; \
 	scripts/listed.sh vt_share $(MAKE) check-vt-share $(FINAL_CHECKS) || status=1; \
 	scripts/listed.sh down_latency $(MAKE) check-down-latency || status=1; \
 	scripts/listed.sh mutant_proofs $(MAKE) prove-mutants || status=1; \
@@ -283,3 +300,4 @@ unit:
 	SIMULATOR="$(SIMULATOR)" tests/unit/clocks/run.sh $(BUILD)/unit/clocks all
 	SIMULATOR="$(SIMULATOR)" tests/unit/links/run.sh $(BUILD)/unit/links all
 	$(MAKE) -C tests/unit/align check
+	FLOW_HOME=$(FLOW_HOME) tests/unit/resets/run.sh $(BUILD)/unit/resets

@@ -295,6 +295,21 @@ package cru_model;
     return result;
   endfunction
 
+  // A packet that a restart cut after its first `received` words, as the
+  // receiving port closes it: the missing data words are zeros with the
+  // error bit set, so the packet keeps its announced length
+  function automatic cru_packet close_packet(cru_packet part, int received);
+    cru_packet closed;
+    closed = new();
+    for (int k = 0; k < received && k < part.size(); k++) begin
+      closed.add(part.words[k], part.err[k]);
+    end
+    for (int k = received; k <= header_length(part.words[0]); k++) begin
+      closed.add(64'h0, 1'b1);
+    end
+    return closed;
+  endfunction
+
   // A down packet as the child links receive it
   function automatic cru_packet down_view(cru_packet packet);
     cru_packet view;

@@ -218,9 +218,15 @@ module cru_tb;
   // reset pin falls. The controller's mux opens its functional branch within
   // two falling edges (PAITA-CRU plan, Resets; Clocking, resets and the
   // two-clock buffers), so the first edge that reaches the domain may be the
-  // third, and an output register behind a reset register clears one edge
-  // later. Until then the outputs hold their power-up state.
-  localparam int POWER_UP_EDGES = 4;
+  // third. The reset's assertion is registered twice in the domain, the logic
+  // clears one edge later and an output register behind it one edge after
+  // that. Until then the outputs hold their power-up state.
+  localparam int POWER_UP_EDGES = 6;
+
+  // A reset during operation quiets the outputs within this many edges: two
+  // for the registered assertion, one for the logic, one for the output
+  // register
+  localparam int RESET_EDGES = 4;
 
   // Tree clock: link partners and pin checks
   always @(posedge clk_tree) begin
@@ -292,10 +298,10 @@ module cru_tb;
         fail($sformatf("stream control output unknown: axis_in_tready %b, axis_out_tvalid %b, axis_out_tlast %b",
                        axis_in_tready, axis_out_tvalid, axis_out_tlast));
       end
-      if (noc_reset && noc_cycle - noc_reset_edge >= 2 && (axis_in_tready !== 1'b0 || axis_out_tvalid !== 1'b0)) begin
+      if (noc_reset && noc_cycle - noc_reset_edge >= RESET_EDGES && (axis_in_tready !== 1'b0 || axis_out_tvalid !== 1'b0)) begin
         fail($sformatf("axis_in_tready %b, axis_out_tvalid %b during the stream reset", axis_in_tready, axis_out_tvalid));
       end
-      if (tree_reset_noc_edges >= 5 && axis_in_tready !== 1'b0) begin
+      if (tree_reset_noc_edges >= RESET_EDGES + 3 && axis_in_tready !== 1'b0) begin
         fail($sformatf("axis_in_tready high %0d stream cycles into the tree reset", tree_reset_noc_edges));
       end
     end
@@ -364,7 +370,7 @@ module cru_tb;
 
     if (reg_judged) begin
       if (reg_reset) begin
-        if (reg_reset_edges >= 2 && reg_ack !== 1'b0) begin
+        if (reg_reset_edges >= RESET_EDGES && reg_ack !== 1'b0) begin
           fail("reg_ack high during the register reset");
         end
       end else begin
@@ -382,7 +388,9 @@ module cru_tb;
         end
       end
     end
-    ack_before = reg_judged && !reg_reset ? reg_ack : 1'b0;
+    // The acknowledge can stay high for a few edges after the pin falls, so
+    // it is followed through the reset too
+    ack_before = reg_judged ? reg_ack : 1'b0;
     rdata_before = reg_rdata;
   end
 
@@ -538,11 +546,13 @@ module cru_tb;
   // Traffic with its expected results
   function automatic void expect_result(int cls, cru_packet result, int tag, bit optional = 1'b0);
     logic [27:0] route;
+    expect_group group;
     route = routes[cls];
+    group = new();
     if (route_root(route)) begin
       for (int d = 0; d < 7; d++) begin
         if (route_down(route)[d]) begin
-          board.expect_down(d, cls, d == EJECT ? eject_view(result) : result, tag, optional);
+          board.expect_down(d, cls, d == EJECT ? eject_view(result) : result, tag, optional, group);
         end
       end
     end else begin
@@ -605,16 +615,19 @@ module cru_tb;
   // A down packet from a link, broadcast when that link is the class's parent
   function automatic int post_down(int link, cru_packet packet, int delay = 0);
     logic [27:0] route;
+    expect_group group;
     int cls;
     int tag;
     cls = header_class(packet.words[0]);
     route = routes[cls];
     tag = next_tag++;
+    group = new();
     partners[link].push(1, packet, tree_cycle + delay, tag);
     if (route_valid(route) && !route_root(route) && route_parent(route) == link) begin
       for (int d = 0; d < 7; d++) begin
         if (route_down(route)[d]) begin
-          board.expect_down(d, cls, d == EJECT ? eject_view(down_view(packet)) : down_view(packet), tag);
+          board.expect_down(d, cls, d == EJECT ? eject_view(down_view(packet)) : down_view(packet), tag, 1'b0,
+                            group);
         end
       end
     end else begin
@@ -924,14 +937,65 @@ module cru_tb;
 
   // Classes with more contributors than leaves
   localparam int CANCEL = 12;
+  localparam real TWO_PASS_CYCLES = 66.0;
+
+  // Back-to-back 32-word packets from all seven sources, with the partners
+  // at the full credit loop. The rate is taken between result headers at the
+  // output, after the first few packets.
+  task automatic two_pass_rate(bit root, output real cycles_per_packet);
+    localparam int RATE = 16;
+    localparam int PACKETS = 26;
+    localparam int SETTLE = 5;
+    int output_link;
+    longint headers[$];
+    int waited;
+    string where;
+
+    output_link = root ? 0 : 5;
+    set_route(RATE, root ? make_route(7'h7F, 0, 1'b1, 7'h7F) : make_route(7'h7F, output_link, 1'b0, 7'h00));
+    for (int p = 0; p < PACKETS; p++) begin
+      void'(post_random_reduction(RATE, OP_SUM, TYPE_FP64, MAX_LENGTH, 0, 1'b0));
+    end
+    waited = 0;
+    while (headers.size() < PACKETS && waited < PACKETS * 200) begin
+      @(posedge clk_tree);
+      waited++;
+      if (tx_valid[output_link] === 1'b1 && tx_sop[output_link] === 1'b1 && tx_vc[output_link] === root
+          && tx_data[output_link][5:0] == 6'(RATE)) begin
+        headers.push_back(tree_cycle);
+      end
+    end
+    cycles_per_packet = 0.0;
+    if (headers.size() < PACKETS) begin
+      fail($sformatf("two_pass: %0d of %0d results left link %0d", headers.size(), PACKETS, output_link));
+    end else begin
+      cycles_per_packet = real'(headers[PACKETS - 1] - headers[SETTLE]) / real'(PACKETS - 1 - SETTLE);
+    end
+    where = root ? "at the root" : "to the parent";
+    $display("two_pass: LEAVES %0d, seven sources %s, %0d packets of 33 words, %0.2f cycles a packet on link %0d",
+             leaves, where, PACKETS - 1 - SETTLE, cycles_per_packet, output_link);
+    drain(4000, {"two_pass rate ", where});
+  endtask
 
   task automatic test_two_pass();
     localparam int ALL = 7;
     localparam int FIVE = 8;
     localparam int SIX = 9;
     localparam int CANCEL_WORDS = 26;
+    real to_parent;
+    real at_root;
+    real worst;
 
     bring_up();
+    two_pass_rate(1'b0, to_parent);
+    two_pass_rate(1'b1, at_root);
+    worst = (to_parent > at_root) ? to_parent : at_root;
+    $display("two_pass: slower of the two, %0.2f cycles a packet", worst);
+    if (worst > TWO_PASS_CYCLES) begin
+      fail($sformatf("a seven-source class took %0.2f cycles a packet with %0d leaves, the bound is %0.0f", worst,
+                     leaves, TWO_PASS_CYCLES));
+    end
+
     for (int i = 0; i < LINKS; i++) begin
       partners[i].gap_percent[0] = 20;
     end
@@ -1779,6 +1843,314 @@ module cru_tb;
     check_register(REG_STATUS, 32'h3F, "STATUS after the lost requests", 32'h3F);
     check_credits_home();
     check_counters();
+
+    // restarts whose closing needs buffer space that only the scheduler frees
+    stall_recover = 1'b1;
+    restart_full_buffer_root();
+    restart_full_buffer_below();
+    restart_stress();
+    stall_recover = 1'b0;
+  endtask
+
+  // Contributions kept by tag, so that a result can be made again when a
+  // restart cuts one of them
+  class reduction_record;
+    int tag;
+    int cls;
+    int sources[$];
+    cru_packet parts[$];
+  endclass
+
+  reduction_record records[$];
+
+  function automatic int post_recorded_reduction(int cls, int op, int kind, int length, int skew);
+    reduction_record record;
+    record = new();
+    record.cls = cls;
+    for (int s = 0; s < SOURCES; s++) begin
+      if (route_contributors(routes[cls])[s]) begin
+        record.sources.push_back(s);
+        record.parts.push_back(make_part(cls, op, kind, length));
+      end
+    end
+    record.tag = post_reduction(cls, record.parts, skew);
+    records.push_back(record);
+    return record.tag;
+  endfunction
+
+  // A partner restarts. The contribution that it is part way through is
+  // closed by the CRU after the words already sent, so its result changes.
+  function automatic void restart_cutting(int link);
+    send_item item;
+    cru_packet result;
+    bit malformed;
+    item = partners[link].current[0];
+    if (item != null && item.sent > 0) begin
+      foreach (records[r]) begin
+        if (records[r].tag == item.tag) begin
+          foreach (records[r].sources[i]) begin
+            if (records[r].sources[i] == link) records[r].parts[i] = close_packet(item.packet, item.sent);
+          end
+          result = reduce(records[r].parts, leaves, malformed);
+          board.replace(item.tag, result, eject_view(result));
+        end
+      end
+      expect_cut++;
+    end
+    partners[link].restart(0);
+  endfunction
+
+  function automatic string link_states();
+    string text;
+    text = "";
+    for (int i = 0; i < LINKS; i++) begin
+      string state;
+      case (partners[i].near_state)
+        NEAR_UP: state = "Up";
+        NEAR_QUIET: state = "Quiet";
+        NEAR_DOWN: state = "Down";
+        default: state = "unknown";
+      endcase
+      text = {text, $sformatf(" link %0d %s", i, state)};
+    end
+    return text;
+  endfunction
+
+  // A hang is reported once, and only a tree reset brings the node back, so
+  // the steps after it still run
+  task automatic recover_from_hang(string what);
+    logic [31:0] status;
+    read_register(REG_STATUS, status);
+    fail($sformatf("watchdog: no word, credit or stream transfer for %0d cycles in %s, %0d packets outstanding; STATUS %h;%s",
+                   STALL_CYCLES, what, board.pending(), status, link_states()));
+    for (int i = 0; i < LINKS; i++) begin
+      if (partners[i].state == FAR_DOWN) begin
+        fail($sformatf("link %0d: its partner's requests go unanswered", i));
+      end
+    end
+    tree_reset_alone(20);
+    wait_links(800);
+    wait_cores_idle(500);
+    tree_cycles(40);
+    board.drop_optional();
+    records.delete();
+  endtask
+
+  task automatic drain_watched(int limit, string what, output bit hung);
+    int waited;
+    waited = 0;
+    hung = 1'b0;
+    while (!traffic_idle() && waited < limit && stall_count < STALL_CYCLES) begin
+      @(posedge clk_tree);
+      waited++;
+    end
+    if (stall_count >= STALL_CYCLES) begin
+      hung = 1'b1;
+      recover_from_hang(what);
+      return;
+    end
+    drain(limit, what);
+  endtask
+
+  // The restarted port has replied, is Up, and STATUS says so
+  task automatic check_restarted(int link, int replies, string what);
+    wait_links(800, 6'(1 << link));
+    if (partners[link].near_replies <= replies) begin
+      fail($sformatf("%s: link %0d came up without its reply", what, link));
+    end
+    check_register(REG_STATUS, 32'h3F, $sformatf("STATUS after %s", what), 32'h3F);
+  endtask
+
+  task automatic report_lost(int link, string what);
+    $display("restart: %s, %0d packets for link %0d lost whole while it was not Up", what, board.lost(link), link);
+  endtask
+
+  // At a root, link 2 restarts with its buffer full and the header of a
+  // fifth packet in it, while link 4 has sent nothing yet. Closing needs 32
+  // free entries, which only the scheduler can give.
+  task automatic restart_full_buffer_root();
+    localparam int CLASS = 9;
+    localparam int FULL = 2;
+    localparam int LATE = 4;
+    int lengths [5] = '{32, 32, 32, 27, 32};
+    cru_packet full_parts[$];
+    cru_packet late_parts[$];
+    int tags [5];
+    int replies;
+    int waited;
+    bit malformed;
+    bit hung;
+    string what;
+
+    what = "the restart of link 2 with its buffer full, at a root";
+    set_route(CLASS, make_route(7'b001_0100, 0, 1'b1, 7'b101_0100));
+    for (int p = 0; p < 5; p++) begin
+      full_parts.push_back(make_part(CLASS, OP_SUM, TYPE_UNSIGNED, lengths[p]));
+      late_parts.push_back(make_part(CLASS, OP_SUM, TYPE_UNSIGNED, lengths[p]));
+      tags[p] = next_tag++;
+      partners[FULL].push(0, full_parts[p], tree_cycle, tags[p], p == 4 ? 1 : -1);
+    end
+    waited = 0;
+    while (!(partners[FULL].current[0] != null && partners[FULL].current[0].packet == full_parts[4]
+             && partners[FULL].current[0].sent == 1) && waited < 500) begin
+      @(posedge clk_tree);
+      waited++;
+    end
+    tree_cycles(20);
+    if (waited >= 500 || partners[FULL].credits[0] != 0) begin
+      fail($sformatf("%s: link 2's partner did not fill the buffer (%0d credits left)", what,
+                     partners[FULL].credits[0]));
+    end
+    for (int p = 0; p < 5; p++) begin
+      expect_result(CLASS, reduce('{p == 4 ? close_packet(full_parts[p], 1) : full_parts[p], late_parts[p]}, leaves,
+                                  malformed), tags[p]);
+    end
+    expect_cut++;
+    replies = partners[FULL].near_replies;
+    partners[FULL].restart(0);
+    for (int p = 0; p < 5; p++) begin
+      partners[LATE].push(0, late_parts[p], tree_cycle + 100, tags[p]);
+    end
+    drain_watched(4000, what, hung);
+    if (hung) return;
+    check_restarted(FULL, replies, what);
+
+    // results admitted after the restart reach every destination
+    for (int p = 0; p < 4; p++) begin
+      void'(post_random_reduction(CLASS, random_range(0, 5), random_range(0, 2), random_range(0, 32), 30));
+    end
+    drain_watched(3000, {what, ", traffic after it"}, hung);
+    if (hung) return;
+    report_lost(FULL, what);
+    flush_class(CLASS, 0);
+    check_credits_home();
+    check_counters();
+  endtask
+
+  // Below the root, link 5 restarts with its buffer full of class 7, whose
+  // other contributor has not sent yet. Class 8, from link 3, has link 5 as
+  // its parent and starts first.
+  task automatic restart_full_buffer_below();
+    localparam int UPPER = 7;
+    localparam int LOWER = 8;
+    localparam int FULL = 5;
+    localparam int OTHER = 1;
+    localparam int SINGLE = 3;
+    cru_packet full_parts[$];
+    cru_packet other_parts[$];
+    cru_packet part;
+    int tags [4];
+    int tag;
+    int replies;
+    int waited;
+    int sent;
+    bit malformed;
+    bit hung;
+    string what;
+
+    what = "the restart of link 5 with its buffer full, below the root";
+    set_route(UPPER, make_route(7'b010_0010, 0, 1'b0, 7'b010_0010));
+    set_route(LOWER, make_route(7'b000_1000, FULL, 1'b0, 7'b000_1000));
+    for (int p = 0; p < 4; p++) begin
+      full_parts.push_back(make_part(UPPER, OP_SUM, TYPE_UNSIGNED, MAX_LENGTH));
+      other_parts.push_back(make_part(UPPER, OP_SUM, TYPE_UNSIGNED, MAX_LENGTH));
+      tags[p] = next_tag++;
+      partners[FULL].push(0, full_parts[p], tree_cycle, tags[p]);
+    end
+    waited = 0;
+    while (!(partners[FULL].current[0] != null && partners[FULL].current[0].packet == full_parts[3]
+             && partners[FULL].credits[0] == 0) && waited < 500) begin
+      @(posedge clk_tree);
+      waited++;
+    end
+    tree_cycles(20);
+    sent = partners[FULL].current[0] != null ? partners[FULL].current[0].sent : 0;
+    if (sent != UP_CREDITS - 3 * (MAX_LENGTH + 1)) begin
+      fail($sformatf("%s: the fourth packet stopped after %0d words, expected %0d", what, sent,
+                     UP_CREDITS - 3 * (MAX_LENGTH + 1)));
+    end
+    for (int p = 0; p < 4; p++) begin
+      part = (p == 3) ? close_packet(full_parts[p], sent) : full_parts[p];
+      expect_result(UPPER, reduce('{other_parts[p], part}, leaves, malformed), tags[p]);
+    end
+    expect_cut++;
+    replies = partners[FULL].near_replies;
+    partners[FULL].restart(0);
+    for (int p = 0; p < 6; p++) begin
+      part = make_part(LOWER, OP_SUM, TYPE_UNSIGNED, MAX_LENGTH);
+      tag = next_tag++;
+      expect_result(LOWER, reduce('{part}, leaves, malformed), tag);
+      partners[SINGLE].push(0, part, tree_cycle + 20, tag);
+    end
+    for (int p = 0; p < 4; p++) begin
+      partners[OTHER].push(0, other_parts[p], tree_cycle + 100, tags[p]);
+    end
+    drain_watched(4000, what, hung);
+    if (hung) return;
+    check_restarted(FULL, replies, what);
+
+    // results admitted after the restart reach link 5 and link 0
+    for (int p = 0; p < 3; p++) begin
+      void'(post_random_reduction(LOWER, random_range(0, 5), random_range(0, 2), random_range(0, 32), 10));
+      void'(post_random_reduction(UPPER, random_range(0, 5), random_range(0, 2), random_range(0, 32), 30));
+    end
+    drain_watched(3000, {what, ", traffic after it"}, hung);
+    if (hung) return;
+    report_lost(FULL, what);
+    flush_class(UPPER, 0);
+    check_credits_home();
+    check_counters();
+  endtask
+
+  // Random traffic of a root class while two of its children restart about
+  // 100 cycles apart
+  task automatic restart_stress();
+    localparam int CLASS = 18;
+    localparam int ROUNDS = 4;
+    localparam int FIRST = 1;
+    localparam int SECOND = 3;
+    int replies [2];
+    bit hung;
+    string what;
+
+    set_route(CLASS, make_route(7'b100_1011, 0, 1'b1, 7'b100_1011));
+    for (int i = 0; i < LINKS; i++) begin
+      partners[i].gap_percent[0] = random_range(0, 20);
+    end
+    cores_in.gap_percent = 10;
+    cores_out.stall_percent = 10;
+    records.delete();
+    for (int round = 0; round < ROUNDS; round++) begin
+      what = $sformatf("round %0d of random restarts of links 1 and 3", round);
+      for (int p = 0; p < 10; p++) begin
+        void'(post_recorded_reduction(CLASS, random_range(0, 5), random_range(0, 2),
+                                      chance(60) ? MAX_LENGTH : random_length(), 150));
+      end
+      tree_cycles(random_range(40, 300));
+      replies[0] = partners[FIRST].near_replies;
+      replies[1] = partners[SECOND].near_replies;
+      restart_cutting(FIRST);
+      tree_cycles(random_range(80, 120));
+      restart_cutting(SECOND);
+      drain_watched(6000, what, hung);
+      if (hung) begin
+        set_route(CLASS, make_route(7'b100_1011, 0, 1'b1, 7'b100_1011));
+        continue;
+      end
+      check_restarted(FIRST, replies[0], what);
+      check_restarted(SECOND, replies[1], what);
+      records.delete();
+    end
+    report_lost(FIRST, "random restarts");
+    report_lost(SECOND, "random restarts");
+    for (int i = 0; i < LINKS; i++) begin
+      partners[i].gap_percent[0] = 0;
+    end
+    cores_in.gap_percent = 0;
+    cores_out.stall_percent = 0;
+    flush_class(CLASS, 0);
+    check_credits_home();
+    check_counters();
   endtask
 
   // Traffic that runs on through the resets of one domain
@@ -2375,6 +2747,40 @@ module cru_tb;
       edge_time += REG_PERIOD / 2.0;
     end
   endtask
+
+  // Progress watchdog. While traffic is outstanding, some word, credit or
+  // stream transfer must appear at the ports within STALL_CYCLES. The
+  // restart steps report a hang themselves and go on after a tree reset.
+  localparam int STALL_CYCLES = 2000;
+  bit stall_recover = 1'b0;
+  bit stream_moved = 1'b0;
+  int stall_count = 0;
+
+  always @(posedge clk_noc) begin
+    if ((axis_in_tvalid === 1'b1 && axis_in_tready === 1'b1) || (axis_out_tvalid === 1'b1 && axis_out_tready === 1'b1)) begin
+      stream_moved = 1'b1;
+    end
+  end
+
+  always @(posedge clk_tree) begin
+    bit moved;
+    moved = stream_moved;
+    stream_moved = 1'b0;
+    for (int i = 0; i < LINKS; i++) begin
+      if (tx_valid[i] === 1'b1 || rx_credit[i] !== 2'b00) moved = 1'b1;
+    end
+    if (partners[0] == null || tree_reset || moved || traffic_idle()) begin
+      stall_count = 0;
+    end else begin
+      stall_count++;
+    end
+    if (stall_count == STALL_CYCLES && !stall_recover) begin
+      fail($sformatf("watchdog: no word, credit or stream transfer for %0d cycles with %0d packets outstanding;%s",
+                     STALL_CYCLES, board.pending(), link_states()));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
 
   // Watchdog: no run takes more than 40,000 tree cycles
   task automatic watchdog();

@@ -93,11 +93,70 @@ package cru_tb_pkg;
   endfunction
 
   // Scoreboard
+  // The destinations of one result share a group, which keeps the cycle in
+  // which its header first left a link that stayed Up
+  class expect_group;
+    longint header_seen = -1;
+  endclass
+
   class expect_item;
     cru_packet packet;
     int link;
     bit optional;
     int tag;
+    longint created;
+    expect_group group;
+  endclass
+
+  // Spans in which a link was not Up: from its partner's reset to the CRU's
+  // port coming Up again, with -1 as the end of a span still open. A packet
+  // for that link whose admission may fall in a span may be lost whole.
+  class link_outages;
+    localparam int SIBLING_MARGIN = 8;
+    localparam int SETTLE_CYCLES = 100;
+    longint start[LINKS][$];
+    longint finish[LINKS][$];
+    longint last_word[LINKS];
+
+    function void open(int link, longint cycle);
+      if (is_open(link)) return;
+      start[link].push_back(cycle);
+      finish[link].push_back(-1);
+    endfunction
+
+    function void close(int link, longint cycle);
+      if (is_open(link)) finish[link][finish[link].size() - 1] = cycle;
+    endfunction
+
+    function bit is_open(int link);
+      return finish[link].size() > 0 && finish[link][finish[link].size() - 1] < 0;
+    endfunction
+
+    // A header that left a sibling destination more than a few cycles after
+    // the span ended was admitted with the link Up, so it may not be lost
+    function bit lossable(int destination, expect_item item, longint now);
+      if (destination >= LINKS || item == null) return 1'b0;
+      for (int w = 0; w < start[destination].size(); w++) begin
+        if (start[destination][w] <= now && (finish[destination][w] < 0 || finish[destination][w] >= item.created)) begin
+          if (finish[destination][w] < 0 || item.group == null || item.group.header_seen < 0
+              || item.group.header_seen <= finish[destination][w] + SIBLING_MARGIN) begin
+            return 1'b1;
+          end
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // A packet that may be lost is no longer waited for once its link is Up
+    // and quiet
+    function bit settled(int destination, longint now);
+      return destination >= LINKS || (!is_open(destination) && now - last_word[destination] >= SETTLE_CYCLES);
+    endfunction
+
+    function bit waited_for(int destination, expect_item item, longint now);
+      if (item.optional) return 1'b0;
+      return !lossable(destination, item, now) || !settled(destination, now);
+    endfunction
   endclass
 
   // Expected packets of one destination, by class. Verilator 5.046 keeps
@@ -106,6 +165,14 @@ package cru_tb_pkg;
   // handles, so every destination has its own table and changes it itself.
   class expect_table;
     expect_item items[64][$];
+    link_outages outages;
+    int destination;
+    int lost;
+
+    function new(int index, link_outages spans);
+      destination = index;
+      outages = spans;
+    endfunction
 
     function void push(int cls, expect_item item);
       items[cls].push_back(item);
@@ -156,15 +223,32 @@ package cru_tb_pkg;
     function void drop_optional();
       for (int c = 0; c < 64; c++) begin
         for (int i = items[c].size() - 1; i >= 0; i--) begin
-          if (items[c][i].optional) items[c].delete(i);
+          if (items[c][i].optional) begin
+            items[c].delete(i);
+          end else if (outages.lossable(destination, items[c][i], tree_cycle)) begin
+            items[c].delete(i);
+            lost++;
+          end
         end
+      end
+    endfunction
+
+    function bit skippable(int cls, int position);
+      return items[cls][position].optional || outages.lossable(destination, items[cls][position], tree_cycle);
+    endfunction
+
+    function void replace(int tag, cru_packet packet);
+      for (int c = 0; c < 64; c++) begin
+        for (int i = 0; i < items[c].size(); i++) if (items[c][i].tag == tag) items[c][i].packet = packet;
       end
     endfunction
 
     function int pending(int cls);
       int count;
       count = 0;
-      for (int i = 0; i < items[cls].size(); i++) if (!items[cls][i].optional) count++;
+      for (int i = 0; i < items[cls].size(); i++) begin
+        if (outages.waited_for(destination, items[cls][i], tree_cycle)) count++;
+      end
       return count;
     endfunction
   endclass
@@ -178,10 +262,13 @@ package cru_tb_pkg;
     longint class_first[7][64];
     longint class_last[7][64];
     longint last_down_header[7];
+    link_outages outages;
+    int lost_up[LINKS];
 
     function new();
+      outages = new();
       for (int d = 0; d < 7; d++) begin
-        down_tables[d] = new();
+        down_tables[d] = new(d, outages);
       end
     endfunction
 
@@ -192,17 +279,41 @@ package cru_tb_pkg;
       item.link = link;
       item.tag = tag;
       item.optional = optional;
+      item.created = tree_cycle;
       up_items[cls].push_back(item);
     endfunction
 
-    function void expect_down(int destination, int cls, cru_packet packet, int tag, bit optional = 1'b0);
+    function void expect_down(int destination, int cls, cru_packet packet, int tag, bit optional = 1'b0,
+                              expect_group group = null);
       expect_item item;
       item = new();
       item.packet = packet;
       item.link = destination;
       item.tag = tag;
       item.optional = optional;
+      item.created = tree_cycle;
+      item.group = group;
       down_tables[destination].push(cls, item);
+    endfunction
+
+    function bit up_skippable(int cls, int position);
+      expect_item item;
+      item = up_items[cls][position];
+      return item.optional || outages.lossable(item.link, item, tree_cycle);
+    endfunction
+
+    function int lost(int destination);
+      return (destination < LINKS ? lost_up[destination] : 0) + down_tables[destination].lost;
+    endfunction
+
+    // A restart cut one contribution, so its result has new words
+    function void replace(int tag, cru_packet result, cru_packet ejected);
+      for (int c = 0; c < 64; c++) begin
+        for (int i = 0; i < up_items[c].size(); i++) if (up_items[c][i].tag == tag) up_items[c][i].packet = result;
+      end
+      for (int d = 0; d < 7; d++) begin
+        down_tables[d].replace(tag, d == EJECT ? ejected : result);
+      end
     endfunction
 
     // Compares a seen packet, or the part seen of a cut one, with an expected one
@@ -244,6 +355,11 @@ package cru_tb_pkg;
           void'(up_items[cls].pop_front());
           continue;
         end
+        if (item.link == link && up_skippable(cls, 0)) begin
+          lost_up[link]++;
+          void'(up_items[cls].pop_front());
+          continue;
+        end
         for (int later = 1; later < up_items[cls].size(); later++) begin
           string ignored;
           if (same(up_items[cls][later].packet, packet, cut, 1'b1, ignored)) begin
@@ -261,7 +377,7 @@ package cru_tb_pkg;
       fail($sformatf("link %0d sent an unexpected up packet%s: %s", link, cut ? " (cut)" : "", describe(packet)));
     endfunction
 
-    function void observe_down(int destination, cru_packet packet, bit cut);
+    function void observe_down(int destination, cru_packet packet, bit cut, longint header_cycle = -1);
       int cls;
       string why;
       string where;
@@ -272,6 +388,10 @@ package cru_tb_pkg;
         item = down_tables[destination].front(cls);
         if (same(item.packet, packet, cut, destination != EJECT, why)) begin
           down_tables[destination].pop(cls);
+          if (item.group != null && item.group.header_seen < 0 && header_cycle >= 0
+              && !outages.is_open(destination)) begin
+            item.group.header_seen = header_cycle;
+          end
           if (!cut) begin
             matched_down[destination]++;
             if (class_matched[destination][cls] == 0) begin
@@ -283,6 +403,11 @@ package cru_tb_pkg;
           return;
         end
         if (item.optional) begin
+          down_tables[destination].pop(cls);
+          continue;
+        end
+        if (down_tables[destination].skippable(cls, 0)) begin
+          down_tables[destination].lost++;
           down_tables[destination].pop(cls);
           continue;
         end
@@ -349,7 +474,9 @@ package cru_tb_pkg;
       int count;
       count = 0;
       for (int c = 0; c < 64; c++) begin
-        for (int i = 0; i < up_items[c].size(); i++) if (!up_items[c][i].optional) count++;
+        for (int i = 0; i < up_items[c].size(); i++) begin
+          if (outages.waited_for(up_items[c][i].link, up_items[c][i], tree_cycle)) count++;
+        end
         for (int d = 0; d < 7; d++) begin
           count += down_tables[d].pending(c);
         end
@@ -369,14 +496,14 @@ package cru_tb_pkg;
       shown = 0;
       for (int c = 0; c < 64; c++) begin
         for (int i = 0; i < up_items[c].size(); i++) begin
-          if (!up_items[c][i].optional && shown < 8) begin
+          if (outages.waited_for(up_items[c][i].link, up_items[c][i], tree_cycle) && shown < 8) begin
             fail($sformatf("missing up result on link %0d: %s", up_items[c][i].link, describe(up_items[c][i].packet)));
             shown++;
           end
         end
         for (int d = 0; d < 7; d++) begin
           for (int i = 0; i < down_tables[d].size(c); i++) begin
-            if (!down_tables[d].at(c, i).optional && shown < 8) begin
+            if (outages.waited_for(d, down_tables[d].at(c, i), tree_cycle) && shown < 8) begin
               fail($sformatf("missing down packet at %s: %s",
                              d == EJECT ? "the ejection stream" : $sformatf("link %0d", d),
                              describe(down_tables[d].at(c, i).packet)));
@@ -390,7 +517,12 @@ package cru_tb_pkg;
     function void drop_optional();
       for (int c = 0; c < 64; c++) begin
         for (int i = up_items[c].size() - 1; i >= 0; i--) begin
-          if (up_items[c][i].optional) up_items[c].delete(i);
+          if (up_items[c][i].optional) begin
+            up_items[c].delete(i);
+          end else if (outages.lossable(up_items[c][i].link, up_items[c][i], tree_cycle)) begin
+            lost_up[up_items[c][i].link]++;
+            up_items[c].delete(i);
+          end
         end
       end
       for (int d = 0; d < 7; d++) begin
@@ -460,6 +592,7 @@ package cru_tb_pkg;
     longint grace_until;
     int available[2];
     cru_packet assembling[2];
+    longint assembling_header[2];
     longint request_edges[$];
     longint silent_request;
     int near_requests;
@@ -518,11 +651,19 @@ package cru_tb_pkg;
       withheld[channel] = 0;
     endfunction
 
-    // A restart of the far port: silent for some cycles, then Down
+    // A restart of the far port: silent for some cycles, then Down. A packet
+    // picked but not yet begun is sent once the link is Up again.
     function void restart(int silent_cycles);
       state = FAR_RESET;
       reset_left = silent_cycles;
       silent_request = -1;
+      board.outages.open(index, tree_cycle);
+      for (int ch = 0; ch < 2; ch++) begin
+        if (current[ch] != null && current[ch].sent == 0) begin
+          queue[ch].push_front(current[ch]);
+          current[ch] = null;
+        end
+      end
       drop_partial();
       credits = '{0, 0};
       return_pending = '{0, 0};
@@ -567,7 +708,7 @@ package cru_tb_pkg;
       if (channel == 0) begin
         board.observe_up(index, assembling[channel], cut);
       end else begin
-        board.observe_down(index, assembling[channel], cut);
+        board.observe_down(index, assembling[channel], cut, assembling_header[channel]);
       end
       assembling[channel] = null;
     endfunction
@@ -593,7 +734,9 @@ package cru_tb_pkg;
       cycle_edge = tree_cycle - 1;
       credit = seen.credit;
       if (tree_reset) begin
-        if (tree_cycle - tree_reset_edge >= 2 && (seen.valid || seen.sop || credit != 2'b00)) begin
+        // Quiet from the fourth edge: two for the registered assertion, one for
+        // the logic and one for the pin register
+        if (tree_cycle - tree_reset_edge >= 4 && (seen.valid || seen.sop || credit != 2'b00)) begin
           fail($sformatf("link %0d drives valid %0d, sop %0d, credit %b during the tree reset",
                          index, seen.valid, seen.sop, credit));
         end
@@ -610,6 +753,7 @@ package cru_tb_pkg;
 
       if (seen.valid) begin
         channel = seen.vc;
+        board.outages.last_word[index] = cycle_edge;
         if (near_state != NEAR_UP && near_state != NEAR_UNKNOWN && !grace) begin
           fail($sformatf("link %0d sent a word on channel %0d while its port is not Up", index, channel));
         end
@@ -654,6 +798,7 @@ package cru_tb_pkg;
           end
           near_reply_tolerated = 1'b0;
           near_state = NEAR_UP;
+          board.outages.close(index, cycle_edge);
         end
         close_partial();
       end
@@ -674,6 +819,7 @@ package cru_tb_pkg;
           board.last_down_header[index] = tree_cycle;
         end
         assembling[channel] = new();
+        assembling_header[channel] = tree_cycle - 1;
       end else if (assembling[channel] == null) begin
         fail($sformatf("link %0d channel %0d: data word %h outside a packet", index, channel, seen.data));
         return;
@@ -713,9 +859,11 @@ package cru_tb_pkg;
           end
         end else if (near_state == NEAR_DOWN) begin
           near_state = NEAR_UP;
+          board.outages.close(index, cycle_edge);
         end else if (near_state == NEAR_UNKNOWN) begin
           near_state = NEAR_UP;
           near_reply_tolerated = 1'b1;
+          board.outages.close(index, cycle_edge);
         end
       end
     endfunction
