@@ -478,11 +478,17 @@ test branch.
 Resets
 ------
 
-Every domain's reset is asserted with its pin and released two edges of the
-domain's clock after the pin rises. ``cru_reset_sync`` is built from two of
-the kit's flip-flops with asynchronous set and clear, because in simulation
-a behavioural asynchronous reset misses a pin that is low from time zero,
-and the domain then runs its first edge out of reset. Every register with a
+``cru_reset_sync`` catches its pin in two of the kit's flip-flops with
+asynchronous set and clear, because in simulation a behavioural asynchronous
+reset misses a pin that is low from time zero, and the domain then runs its
+first edge out of reset. Two plain flip-flops follow them, so that the
+domain's ``rst`` rises and falls only at an edge of its clock: the registers
+see the reset from the third edge after the pin falls until the fourth edge
+after it rises. Every register resets synchronously, so a reset that rose
+between edges would reach some flip-flops of a register before an edge and
+the others after it. A register that the reset keeps, such as the published
+pointer of a two-clock buffer or the register port's held access, would then
+take a mix of its old and new bits, and the far side would see it. Every register with a
 reset in the units described here takes its reset value at the first edge
 with ``rst`` high, and the synchronizer always gives at least two, so a
 reset of one domain alone needs no minimum length for these units. A short reset of the
@@ -493,10 +499,10 @@ The minimum lengths come from the clear of the two-clock buffers. Both
 sides must clear, and each must hold the other's zeros in its synchronizer
 copies before its own clear ends. The slowest chain is the freed pointer of
 the ejection buffer at power-up, when every register starts unknown. The
-tree side's last reset edge can come one period after its pin rises, and
-``wr_space`` is registered from ``freed_seen`` at that edge, so
-``freed_seen`` must already hold the stream side's cleared ``freed_gray``
-when ``rst_tree_n`` rises. With the crossings bounded by 909 ps, and a
+tree side's last reset edge comes at least three periods after its pin rises,
+and ``wr_space`` is registered from ``freed_seen`` at that edge, so
+``freed_seen`` must hold the stream side's cleared ``freed_gray`` two periods
+after ``rst_tree_n`` rises, which leaves one period of margin. With the crossings bounded by 909 ps, and a
 synchronizer output valid two of its own edges after the arrival, the chain
 is:
 
@@ -505,14 +511,16 @@ is:
 
    * - Step
      - Time (ns)
-   * - Controller muxes open their functional branches (two falling edges), and ``wr_in_reset`` is set at the next tree edge
-     - 2.82
+   * - Controller muxes open their functional branches (two falling edges), the assertion passes two registers, and ``wr_in_reset`` is set at the next tree edge
+     - 4.71
    * - The stream side's ``u_wr_reset_sync`` shows it (bound and two stream edges)
      - 2.73
    * - The stream side clears ``freed_gray`` at its next edge
      - 0.91
    * - The tree side's ``freed_seen`` takes the zero (bound and three tree edges)
      - 3.73
+   * - Less the two periods after the pin rises
+     - -1.88
    * - Total
      - 10.19
 
@@ -525,11 +533,12 @@ Two rules follow for ``rst_tree_n`` and ``rst_noc_n``. First, whenever
 both pins are low at the same time, they must stay low together for at
 least 10.2 ns, counted at power-up from the time both clocks run at their
 pins. Second, when the two resets do not overlap, one pin must not fall
-until 5.6 ns after the other has risen. That is how long a side keeps
-seeing the other side in reset after its pin rises: two release edges and
+until 5.7 ns after the other has risen. That is how long a side keeps
+seeing the other side in reset after its pin rises, less the two edges
+before the second reset reaches its own registers: four release edges and
 the edge of the reset register on one side, then the bound and two edges of
-the synchronizer on the other. That is 2.82 + 0.91 + 1.82 = 5.55 ns for a
-tree reset seen by the stream side, and 5.52 ns the other way. A reset that
+the synchronizer on the other. That is 4.71 + 0.91 + 1.82 - 1.82 = 5.61 ns
+for a tree reset seen by the stream side, and 5.45 ns the other way. A reset that
 starts within that time clears one side alone.
 
 .. list-table::
@@ -546,7 +555,7 @@ starts within that time clears one side alone.
      - the clear of both buffers, with ``rst_tree_n`` low for the same 10.2 ns
    * - ``rst_reg_n``
      - 1 ``clk_reg`` cycle (10 ns)
-     - the register side's request falls at the first edge of its reset and stays low for the two release edges, 20 ns, which the tree side's synchronizer sees within three tree cycles
+     - the register side's request falls at the first edge of its reset and stays low to the last one, at least one register cycle, which the tree side's synchronizer sees within three tree cycles
 
 At power-up ``rst_tree_n`` and ``rst_noc_n`` must be low together for
 their minimum lengths, and ``rst_reg_n`` must be low while ``rst_tree_n``
@@ -557,7 +566,8 @@ The stream unit benches hold the pins at these limits. Both resets are low
 together for exactly 10.2 ns from a start with every buffer register
 unknown (four-state simulator only), from drawn start values, and in
 mid-traffic at each of 12 edges after a change of a crossing register, and
-in the same sweep one pin falls exactly 5.6 ns after the other rose. The
+in the same sweep one pin falls exactly 5.6 ns after the other rose, which
+is 0.01 ns inside the present rule. The
 benches also check that every pointer and handover register reads zero
 after each edge of a clear. In simulation a crossing has no wire delay, so
 the limits keep the two 909 ps bounds as margin there. Runs of the same

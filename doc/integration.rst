@@ -527,9 +527,9 @@ and 79.5 ps out of the outputs.
 Resets and test
 ---------------
 
-The three resets are asynchronous, active low and released through a
-synchronizer in each domain, two edges of the domain's clock after the pin
-rises. What each clears, and what a port does while its logic is in reset,
+The three resets are asynchronous, active low and caught by a synchronizer
+in each domain, whose registers see the reset from the third edge of the
+domain's clock after the pin falls until the fourth edge after it rises. What each clears, and what a port does while its logic is in reset,
 is given in PAITA-CRU interface, under Resets. The top must keep these
 rules, which come from the clear of the two-clock buffers (Clocking, resets
 and the two-clock buffers, under Resets):
@@ -545,7 +545,7 @@ and the two-clock buffers, under Resets):
      - whenever it is low together with ``rst_noc_n``, both stay low together for at least 10.2 ns
    * - ``rst_noc_n``
      - 12 ``clk_noc`` cycles (10.9 ns)
-     - when the two resets do not overlap, neither falls until 5.6 ns after the other has risen
+     - when the two resets do not overlap, neither falls until 5.7 ns after the other has risen
    * - ``rst_reg_n``
      - 1 ``clk_reg`` cycle (10 ns)
      - low while ``rst_tree_n`` is low at power-up

@@ -46,8 +46,10 @@ Clocks and resets
      - north
      - Register-domain reset, asynchronous, active low.
 
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain, two edges of that domain's clock after the pin rises. The
+Each reset pin is caught asynchronously, at any phase and length, by a
+synchronizer in its own domain, and the domain's logic enters and leaves
+reset only at edges of that domain's clock: its registers see the reset from
+the third edge after the pin falls until the fourth edge after it rises. The
 minimum lengths and what each reset clears are given in Resets below.
 
 Link ports
@@ -202,6 +204,13 @@ restart before it carries words. The port has three states.
      - Quiet or Up
      - Ignored.
 
+The 16 cycles of the reply rows are counted from the edge that puts the
+request on the ``_tx`` pins to the edge that registers the reply at the
+``_rx`` pins, so a reply on the pins 15 cycles after the request is taken and
+one 14 cycles after it is ignored. A port replies 36 cycles after a request
+reaches its ``_rx`` pins when it has nothing to close, and the port at the far
+end of a link must take the same time.
+
 A partial packet is closed by writing its missing data words into the
 receiver's buffer as zeros with the error bit set, so the packet keeps its
 announced length. Closing on the up channel may wait for buffer space, and the
@@ -210,6 +219,20 @@ room, because its whole length was credited. A result that contains a closed
 packet's words carries the error bit on those words, and the ejection port
 sets the error flag of its header (see Ejection stream). Every closed packet
 counts once in ``COUNT_CUT``.
+
+A link that is not Up is a destination that discards, so neither the
+scheduler nor the down path ever waits for a link that is restarting. A down
+packet admitted to the broadcast while a link of its down mask is not Up is
+not sent to that link at all, even if the link comes Up while the packet is
+being sent, and its other destinations get it without waiting. A link that
+has just come Up can still be left out of the packets admitted in its first
+cycle in Up. An up result whose header reaches the parent link's transmit port
+while that link is not Up is dropped whole. Closing on the up channel
+therefore waits only for the other contributors of the packets ahead of it in
+the buffer, as any combining does. A partner in Down or Quiet drops every
+word, so the packets that a port sends between the partner's reset and the
+arrival of its request are lost whole, without an error flag, and so is a
+packet that was admitted and is not yet on the pins when the request arrives.
 
 A port sends no credit pulse in the cycle of its own reply marker. Credits
 still owed when a port enters Quiet are dropped, because entering Up returns
@@ -246,7 +269,7 @@ data words is a barrier.
      - The packet or a contribution to it is in error
    * - others
      - reserved
-     - Sent as 0, ignored on receipt
+     - Sent as 0, ignored on receipt. A forwarded down header keeps them.
 
 .. list-table:: Operations
    :header-rows: 1
@@ -329,7 +352,7 @@ Errors. The CRU never stalls on a malformed packet.
      - ``COUNT_UNROUTED``
    * - Length field above 32
      - Taken as 32, error set.
-     - as above
+     - ``COUNT_MISMATCH``, once per result set that holds such a contribution; a forwarded down packet is not counted
    * - Packet closed by a restart
      - See Link restart.
      - ``COUNT_CUT``
@@ -375,8 +398,8 @@ broadcast.
 
 Software must keep four rules that the hardware can't keep alone.
 
-1. Classes in flight at once that share an up link at some node have equal
-   contributor sets at that node.
+1. Classes in flight at once that share an up link in the same direction at
+   some node have equal contributor sets at that node.
 2. Down trees in flight at once use no cycle of link channels (for example,
    each leaves its root in dimension order and never crosses a ring's
    dateline).
@@ -416,7 +439,7 @@ header. The packet ends at the word with ``tlast`` or at its 33rd word,
 whichever comes first. If the number of data words differs from the header's
 length, the packet is delivered with its length set to the number of data
 words and its error flag set; words after a 33rd word up to and including the
-next ``tlast`` are dropped. The injection buffer holds 128 words and passes
+next ``tlast`` are dropped, and the packet's error flag is set. The injection buffer holds 128 words and passes
 only whole packets to the tree side. ``tready`` is low while the stream domain
 is in reset, while the tree domain is in reset or flushing the injection
 buffer, and while the buffer has no room.
@@ -505,7 +528,7 @@ accesses are therefore strictly one at a time, in the order issued.
      - ``STATUS``
      - R
      - 0
-     - Bits 5:0 link i is Up. Bit 8 a head packet has waited longer than ``WAIT_LIMIT``. Bits 11:9 the lowest-numbered such source (6 is the local cores). Bits 21:16 the class of its head packet.
+     - Bits 5:0 link i is Up. Bit 8 a head packet has waited longer than ``WAIT_LIMIT``, counted from when its header is at the head of its source, while its class is not being issued. Bits 11:9 the lowest-numbered such source (6 is the local cores). Bits 21:16 the class of its head packet.
    * - 0x02
      - ``WAIT_LIMIT``
      - RW
@@ -515,7 +538,7 @@ accesses are therefore strictly one at a time, in the order issued.
      - ``FLUSH``
      - W
      -
-     - Bits 5:0 a class. Every source whose head packet is of this class discards that packet, including words still to arrive. Reads 0.
+     - Bits 5:0 a class. Every up source (link buffer or injection buffer) whose head packet is of this class discards that packet, including words still to arrive; down packets are not discarded. Reads 0.
    * - 0x04
      - ``COUNT_MISMATCH``
      - RW
@@ -596,6 +619,10 @@ Where requests meet
      - The credit counts if the port is Up before the marker is taken. A request received in Up clears all credits, so a credit in that cycle is cleared with them.
    * - A request marker received while sending a packet
      - The rest of the outgoing packet is dropped; the partner closes it.
+   * - A down packet and a link of its down mask that is not Up
+     - The link is left out of that packet, and the packet goes to its other destinations. See Link restart.
+   * - An up result and a parent link that is not Up
+     - The result is dropped whole at the link's transmit port.
    * - Two down headers from different links in one cycle
      - One is looked up in the next cycle, the other one cycle later. The order between them is free.
    * - Two admitted down packets for different destinations
@@ -618,7 +645,7 @@ Resets
      - Link ports (to Down), link buffers and down FIFOs, scheduler, combine tree, down path, routes (all become invalid), counters, ``STATUS``, ``WAIT_LIMIT``. Unpublished words of the ejection buffer are dropped, and the injection buffer is flushed: every packet published to the tree side is discarded.
      - The stream side's state and the register side's handshake.
    * - ``rst_noc_n``
-     - Stream ports. Unpublished words of the injection buffer are dropped, and the ejection buffer is flushed.
+     - Stream ports. Unpublished words of the injection buffer are dropped, and the ejection buffer is flushed. A packet is published at the second ``clk_noc`` edge after the one that takes its last word, and a stream reset that reaches the logic by that edge (from the third edge after its pin falls) drops it.
      - Tree-side state, including packets the tree side is still writing, which it completes and publishes.
    * - ``rst_reg_n``
      - The register side of the handshake.
@@ -630,14 +657,15 @@ register request is held until the tree domain is out of reset and then
 served. While ``rst_noc_n`` is low, ``axis_in_tready`` and
 ``axis_out_tvalid`` are low. While ``rst_reg_n`` is low, ``reg_ack`` is low.
 
-These hold from the fourth edge of a domain's clock after its reset pin
+These hold from the sixth edge of a domain's clock after its reset pin
 falls. At power-up the outputs of a domain keep their power-up state until
 then: the domain's clock mux opens its functional branch within two falling
-edges of the clock, and the output registers are cleared synchronously, one
-stage behind the reset of the logic that feeds them. The partners must ignore
-the link, stream and register outputs of the CRU for those four edges, as
+edges of the clock, the reset's assertion then passes two registers, and the
+output registers are cleared synchronously, one stage behind the reset of the
+logic that feeds them. The partners must ignore the link, stream and register
+outputs of the CRU for those six edges, as
 they do while their own logic is in reset. A reset during operation, with the
-muxes open, quiets the outputs within two edges.
+muxes open, quiets the outputs within four edges.
 A request that is present when a reset ends is served once the domain is out
 of reset.
 

@@ -156,11 +156,16 @@ head register.
    * - 5
      - Transmit pin register; the word is on the pins in the next cycle
 
-A down packet enters the broadcast stage only when every destination in its
-down mask has room for the whole packet: each child link is Up, holds down
-credits for length + 1 words and has no other packet in progress on its down
-channel, and the ejection buffer has room for length + 1 words and no other
-packet in progress. From then on its words go through as they arrive, one
+A down packet's destinations are the links of its down mask that are Up, and
+the cores. It enters the broadcast stage only when every destination has room
+for the whole packet: each of those child links holds down credits for
+length + 1 words and has no other packet in progress on its down channel, and
+the ejection buffer has room for length + 1 words and no other packet in
+progress. A link that is not Up is left out, and likewise an up result for a
+parent link that is not Up is dropped at its transmit port, because the
+partner drops every word until the link is Up again. If the down path or the
+scheduler waited for such a link instead, the link's own closing, which may
+need buffer space that only the scheduler frees, could never end. From then on its words go through as they arrive, one
 word per cycle shared among the admitted packets, and never wait for credit.
 
 Whole-packet admission is what keeps broadcasts from deadlocking each other
@@ -360,8 +365,9 @@ from the clock port, through the controller and the gate).
 Resets
 ~~~~~~
 
-Each domain has its own reset pin, asserted asynchronously and released by
-``cru_reset_sync`` in that domain. Other flip-flops reset synchronously, and
+Each domain has its own reset pin, caught asynchronously by
+``cru_reset_sync`` in that domain, which asserts and releases the domain's
+reset only at edges of its clock. Other flip-flops reset synchronously, and
 only control state has a reset, because ASAP7's scan flip-flops have no reset
 pin and a reset gate would sit between an input pin and its register. What
 each reset clears is in the interface document.
@@ -398,11 +404,13 @@ section Resets.
      - low together for at least 11 ``clk_tree`` cycles (10.2 ns)
      - both sides of each buffer must see the other in reset
    * - ``rst_tree_n`` and ``rst_noc_n`` not overlapping
-     - the second falls at least 5.6 ns after the first rose
+     - the second falls at least 5.7 ns after the first rose
      - the first side's synchronized view of its reset must have cleared
 
 A reset of one domain alone needs no minimum beyond the two edges that its
-synchronizer always gives.
+synchronizer always gives. A register that a reset of one domain keeps holds
+either its old or its new value wherever in the cycle the pin falls, because
+the assertion too is registered in the domain before any register sees it.
 
 Scan
 ~~~~
