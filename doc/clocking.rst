@@ -479,12 +479,15 @@ Resets
 ------
 
 ``cru_reset_sync`` catches its pin in two of the kit's flip-flops with
-asynchronous set and clear, because in simulation a behavioural asynchronous
-reset misses a pin that is low from time zero, and the domain then runs its
-first edge out of reset. Two plain flip-flops follow them, so that the
-domain's ``rst`` rises and falls only at an edge of its clock: the registers
-see the reset from the third edge after the pin falls until the fourth edge
-after it rises. Every register resets synchronously, so a reset that rose
+asynchronous set and clear, so that any pulse of the pin is caught, and a pin
+that is low from time zero too (a behavioural asynchronous reset misses
+that in simulation). Two plain flip-flops follow them, so that the domain's
+``rst`` rises and falls only at an edge of its clock: the registers see the
+reset from the third edge after the pin falls until the fourth edge after it
+rises. At power-up the two plain stages start unknown, so a domain can run
+its first two edges from its power-up state before the reset reaches it. The
+partners ignore its outputs until the sixth edge (interface, Resets), and the
+reset then clears the domain as at any other time. Every register resets synchronously, so a reset that rose
 between edges would reach some flip-flops of a register before an edge and
 the others after it. A register that the reset keeps, such as the published
 pointer of a two-clock buffer or the register port's held access, would then

@@ -658,11 +658,11 @@ served. While ``rst_noc_n`` is low, ``axis_in_tready`` and
 ``axis_out_tvalid`` are low. While ``rst_reg_n`` is low, ``reg_ack`` is low.
 
 These hold from the sixth edge of a domain's clock after its reset pin
-falls. At power-up the outputs of a domain keep their power-up state until
-then: the domain's clock mux opens its functional branch within two falling
-edges of the clock, the reset's assertion then passes two registers, and the
-output registers are cleared synchronously, one stage behind the reset of the
-logic that feeds them. The partners must ignore the link, stream and register
+falls. At power-up the outputs of a domain are undefined until then: the
+domain's clock mux opens its functional branch within two falling edges of
+the clock, the reset's assertion then passes two registers, during which the
+domain runs from its power-up state, and the output registers are cleared
+synchronously, one stage behind the reset of the logic that feeds them. The partners must ignore the link, stream and register
 outputs of the CRU for those six edges, as
 they do while their own logic is in reset. A reset during operation, with the
 muxes open, quiets the outputs within four edges.
