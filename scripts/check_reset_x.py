@@ -60,10 +60,16 @@ def simulate(args, out, patch, echo=True):
         # The clock gate wrapper instantiates a kit cell
         files = cell_models([], out) + macro_models() + files
         settings = parameter("NETLIST", 0) + parameter("LEAVES", args.leaves)
+    # On the RTL the reset synchronizers' registered stages start asserted
+    # (tests/cases/reset_x_start.sv says why)
+    tops = ["reset_x_tb"] if netlist else ["reset_x_tb", "reset_x_start"]
+    extra = [] if netlist else [str(ROOT / "tests/cases/reset_x_start.sv")]
     file_list = out / "files.f"
-    file_list.write_text("\n".join(files + [str(ROOT / "tb/reset_x_tb.sv")]) + "\n")
+    file_list.write_text("\n".join(files + [str(ROOT / "tb/reset_x_tb.sv")] + extra) + "\n")
 
-    command = simulator(netlist) + ["-f", str(file_list), "--top", "reset_x_tb", "--seed", "1"] + settings
+    command = simulator(netlist) + ["-f", str(file_list), "--seed", "1"] + settings
+    for top in tops:
+        command += ["--top", top]
     command.append(f"+idle_cycles={args.idle_cycles}")
     log = out / "sim.log"
     status, seconds = run_simulation(command, log, args.timeout)
