@@ -44,6 +44,27 @@ def apply_patch(patch, folder):
         raise ValueError(f"{patch} does not apply: {(result.stdout + result.stderr).strip().splitlines()[-1:]}")
 
 
+def netlist_start(netlist, out):
+    """Writes the netlist's counterpart of tests/cases/reset_x_start.sv."""
+    text = Path(netlist).read_text(errors="replace")
+    names = sorted(set(re.findall(r"(\\u_rst_(?:tree|noc|reg)\.(?:third|fourth)\S*)\s", text)))
+    domains = sorted({re.match(r"\\u_rst_(\w+)\.", name).group(1) for name in names})
+    if len(names) != 6 or domains != ["noc", "reg", "tree"]:
+        raise ValueError(f"expected two registered reset stages in each of three domains, found {names}")
+    paths = [f"reset_x_tb.gen_netlist.dut.{name} " for name in names]
+    lines = ["// Written by scripts/check_reset_x.py from the netlist under check", "module reset_x_start;"]
+    for path in paths:
+        lines += ["  initial begin",
+                  f"    force {path}.QN = 1'b0;",
+                  f"    repeat (3) @(posedge {path}.CLK);",
+                  f"    release {path}.QN;",
+                  "  end"]
+    lines.append("endmodule")
+    start = out / "reset_x_start.sv"
+    start.write_text("\n".join(lines) + "\n")
+    return str(start)
+
+
 def simulate(args, out, patch, echo=True):
     """Runs the bench and returns (passed, unknown outputs, figures)."""
     netlist = args.netlist is not None
@@ -60,10 +81,11 @@ def simulate(args, out, patch, echo=True):
         # The clock gate wrapper instantiates a kit cell
         files = cell_models([], out) + macro_models() + files
         settings = parameter("NETLIST", 0) + parameter("LEAVES", args.leaves)
-    # On the RTL the reset synchronizers' registered stages start asserted
-    # (tests/cases/reset_x_start.sv says why)
-    tops = ["reset_x_tb"] if netlist else ["reset_x_tb", "reset_x_start"]
-    extra = [] if netlist else [str(ROOT / "tests/cases/reset_x_start.sv")]
+    # The reset synchronizers' registered stages start asserted (tests/cases/
+    # reset_x_start.sv says why). In a netlist they are cells, whose outputs
+    # are held asserted until each stage has been clocked three times.
+    tops = ["reset_x_tb", "reset_x_start"]
+    extra = [netlist_start(args.netlist, out) if netlist else str(ROOT / "tests/cases/reset_x_start.sv")]
     file_list = out / "files.f"
     file_list.write_text("\n".join(files + [str(ROOT / "tb/reset_x_tb.sv")] + extra) + "\n")
 
