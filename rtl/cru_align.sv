@@ -201,6 +201,7 @@ module cru_align
   logic [SOURCES-1:0] second_rest;
   logic [2:0] second_op;
   logic [1:0] second_kind;
+  logic [5:0] second_class;
   logic [SOURCES-1:0][6:0] second_addr;
   logic [SOURCES-1:0] header_unpaid;
 
@@ -267,7 +268,11 @@ module cru_align
   assign header_slot = header_now || header_late;
   assign second_load = header_late || header_echo;
   assign flush_now = (cand_state == CAND_FLUSH);
-  assign flush_behind = !slot_free && (packet_head.cls == flush_class);
+  // A packet that started early holds packet_head while the one before it
+  // still has second passes due, so a flush also waits for the class of the
+  // second passes in progress
+  assign flush_behind = (!slot_free && (packet_head.cls == flush_class))
+                        || ((passes_due || header_owed) && (second_class == flush_class));
 
   // Every 3-bit index reads a defined entry
   assign head_by_index = {header_t'('0), head};
@@ -674,6 +679,7 @@ module cru_align
     if (second_load) begin
       second_op <= packet_head.op;
       second_kind <= packet_head.kind;
+      second_class <= packet_head.cls;
     end
   end
 
