@@ -27,9 +27,9 @@ if {$sdc_mode ne "shift"} {
 }
 
 # Resets
-# Assertion is asynchronous and release passes a synchronizer in each
-# domain, so each reset pin is bounded by its domain's period and has no
-# hold check. The bound keeps its release within one cycle at both
+# Each pin is caught asynchronously and its assertion and release pass a
+# synchronizer in each domain, so each reset pin is bounded by its domain's
+# period and has no hold check. The bound keeps its release within one cycle at both
 # synchronizer stages and at the mux branch enables that it clears.
 
 # Tree reset, bounded by clk_tree

@@ -585,7 +585,11 @@ The times below run from the pin's rising edge to the first transfer that
 the port can serve. The measured figures are the worst seen by the stream
 unit benches, which reset each domain alone and both together, in
 mid-packet and at every cycle offset of a crossing. They include cycles in
-which the bench had no word to offer.
+which the bench had no word to offer. They were measured on the RTL of
+release 1.1, whose reset assertion and release were each two edges shorter;
+those benches judge the old timing and fail on the new one (see the
+README), so the figures were not measured again and the bounds are
+derived.
 
 .. list-table::
    :header-rows: 1
@@ -596,19 +600,19 @@ which the bench had no word to offer.
      - Measured
    * - ``axis_in``
      - ``rst_noc_n``
-     - first transfer at the fourth ``clk_noc`` edge (two release edges, then ``tready``)
+     - first transfer at the sixth ``clk_noc`` edge (four release edges, then ``tready``)
      - 8.9 ns
    * - ``axis_in``
      - ``rst_tree_n``
-     - 2 + 128 + 1 ``clk_tree`` cycles of release and flush, then 3 ``clk_noc`` edges, 126 ns
+     - 4 + 128 + 1 ``clk_tree`` cycles of release and flush, then 3 ``clk_noc`` edges, 128 ns
      - 111 ns
    * - ``axis_in``
      - both resets
-     - 2 + 1 ``clk_tree`` cycles of release and an empty flush, then the bound and 3 ``clk_noc`` edges, 6.5 ns
+     - 4 + 1 ``clk_tree`` cycles of release and an empty flush, then the bound and 3 ``clk_noc`` edges, 8.4 ns
      - 9.1 ns
    * - ``axis_out``
      - ``rst_noc_n``
-     - ``tvalid`` at the sixth ``clk_noc`` edge if a packet is published (release, count, read, macro output register, output register)
+     - ``tvalid`` at the eighth ``clk_noc`` edge if a packet is published (release, count, read, macro output register, output register)
      - 45 ns, mostly waiting for the next packet
    * - ``axis_out``
      - both resets
@@ -616,5 +620,5 @@ which the bench had no word to offer.
      - 43 ns, mostly waiting for the next packet
    * - ejection writer
      - ``rst_tree_n``
-     - first word taken at the third ``clk_tree`` edge, with ``wr_space`` valid throughout
+     - first word taken at the fifth ``clk_tree`` edge, with ``wr_space`` valid throughout
      - 5.7 ns
