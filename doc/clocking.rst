@@ -563,7 +563,12 @@ starts within that time clears one side alone.
 At power-up ``rst_tree_n`` and ``rst_noc_n`` must be low together for
 their minimum lengths, and ``rst_reg_n`` must be low while ``rst_tree_n``
 is, so that the tree side's answer is cleared before the register side
-samples it.
+samples it. ``clk_reg`` must also have run for 5 cycles before
+``rst_tree_n`` rises: its mux opens within two falling edges and the
+register side's request, which powers up at random, is first cleared at the
+third edge after that. The tree side serves a request from 68 tree cycles
+(64 ns) after its pin rises, four release edges and 64 cycles of hold-off,
+so a register clock that starts late could hand it a random access.
 
 The stream unit benches hold the pins at these limits. Both resets are low
 together for exactly 10.2 ns from a start with every buffer register

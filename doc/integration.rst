@@ -548,7 +548,7 @@ and the two-clock buffers, under Resets):
      - when the two resets do not overlap, neither falls until 5.7 ns after the other has risen
    * - ``rst_reg_n``
      - 1 ``clk_reg`` cycle (10 ns)
-     - low while ``rst_tree_n`` is low at power-up
+     - low while ``rst_tree_n`` is low at power-up, with ``clk_reg`` running for at least 5 cycles before ``rst_tree_n`` rises
 
 At power-up ``rst_tree_n`` and ``rst_noc_n`` are low together for their
 minimum lengths, counted from the time both clocks run at their pins.

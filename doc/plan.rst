@@ -398,7 +398,7 @@ section Resets.
      - 12 ``clk_noc`` cycles
      - the same, seen from the stream side
    * - ``rst_reg_n`` low
-     - 1 ``clk_reg`` cycle, while ``rst_tree_n`` is low at power-up
+     - 1 ``clk_reg`` cycle, while ``rst_tree_n`` is low at power-up, with ``clk_reg`` running for 5 cycles before ``rst_tree_n`` rises
      - the register handshake starting from its idle state
    * - ``rst_tree_n`` and ``rst_noc_n`` low at once
      - low together for at least 11 ``clk_tree`` cycles (10.2 ns)
