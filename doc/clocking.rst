@@ -484,7 +484,8 @@ that is low from time zero too (a behavioural asynchronous reset misses
 that in simulation). Two plain flip-flops follow them, so that the domain's
 ``rst`` rises and falls only at an edge of its clock: the registers see the
 reset from the third edge after the pin falls until the fourth edge after it
-rises. At power-up the two plain stages start unknown, so a domain can run
+rises, or one edge later when the pin changes within a setup time of an
+edge, where the first plain stage resolves it. At power-up the two plain stages start unknown, so a domain can run
 its first two edges from its power-up state before the reset reaches it. The
 partners ignore its outputs until the sixth edge (interface, Resets), and the
 reset then clears the domain as at any other time. Every register resets synchronously, so a reset that rose

@@ -529,7 +529,8 @@ Resets and test
 
 The three resets are asynchronous, active low and caught by a synchronizer
 in each domain, whose registers see the reset from the third edge of the
-domain's clock after the pin falls until the fourth edge after it rises. What each clears, and what a port does while its logic is in reset,
+domain's clock after the pin falls until the fourth edge after it rises
+(one edge later when the pin changes within a setup time of an edge). What each clears, and what a port does while its logic is in reset,
 is given in PAITA-CRU interface, under Resets. The top must keep these
 rules, which come from the clear of the two-clock buffers (Clocking, resets
 and the two-clock buffers, under Resets):

@@ -49,7 +49,8 @@ Clocks and resets
 Each reset pin is caught asynchronously, at any phase and length, by a
 synchronizer in its own domain, and the domain's logic enters and leaves
 reset only at edges of that domain's clock: its registers see the reset from
-the third edge after the pin falls until the fourth edge after it rises. The
+the third edge after the pin falls until the fourth edge after it rises, or
+one edge later when the pin changes within a setup time of an edge. The
 minimum lengths and what each reset clears are given in Resets below.
 
 Link ports
@@ -665,7 +666,7 @@ domain runs from its power-up state, and the output registers are cleared
 synchronously, one stage behind the reset of the logic that feeds them. The partners must ignore the link, stream and register
 outputs of the CRU for those six edges, as
 they do while their own logic is in reset. A reset during operation, with the
-muxes open, quiets the outputs within four edges.
+muxes open, quiets the outputs within five edges.
 A request that is present when a reset ends is served once the domain is out
 of reset.
 
