@@ -215,3 +215,57 @@ Liberty at SS and FF.
      - minor
      - The outline is derived again at 53% and 1.6:1, and the integration notes list the new outline and every moved pin.
      - Floorplan check, hand-off views and the trial top
+
+Release 1.1 repairs
+-------------------
+
+Three defects of release 1.1 were found after its sign-off, each with a
+failing case at the ports, and mended at their cause. The mends change the
+plan's down path, two passes and resets, so the changed plan and RTL were
+reviewed again from the requirements and the plan, with cases worked cycle
+by cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 8 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - At a root with ``ROUTE[9]`` from links 2 and 4, link 2 sends 127 words of class 9 and a fifth header, then its partner's request. Closing the fifth packet needs 32 entries that only the scheduler frees, while the scheduler's first result waits for link 2 to come Up. The port stays in Quiet, ``STATUS`` stays 0x3B and no class moves again. Below the root, class 8's result waits for link 5's credits while link 5 waits to close class 7.
+     - serious
+     - A link that is not Up is a destination that discards: down admission leaves it out of the packet, and its transmit port drops an up result whole. Neither the scheduler nor the down path waits for a restarting link, and closing waits only for the other contributors.
+     - The bench's ``restart`` run (both cases, random restarts of two children 80 to 120 cycles apart, and a watchdog in every run)
+   * - D2
+     - A seven-source class of back-to-back 32-word packets takes 68 cycles a packet with 4 leaves and 73 with 5 or 6, because the next packet starts only when no second pass is due.
+     - minor
+     - A two-pass packet may start in the slots that the packet before leaves free, and its header follows that packet's last second pass. 65.5 cycles a packet at 4, 5 and 6 leaves.
+     - The bench's ``two_pass`` run (fails above 66), ``make bench-two-pass-leaves``
+   * - D3
+     - ``rst_noc_n`` falls so that ``published[7:4]`` of the injection buffer see the reset before an edge and ``published[3:0]`` after it. The pointer becomes 0x31, neither 0x3F nor 0x61, and the tree side reads 242 words from a 128-entry buffer. A register reset at the edge that starts an access can replay the previous access.
+     - serious
+     - Each synchronizer registers the assertion twice in its domain, so every register sees its reset change only at an edge.
+     - ``make check-reset-split`` (two copies, the pin just before and just after each of 184 edges, and the asynchronous assertion as its fault case); ``resets`` and ``reset_min``
+   * - D4
+     - With D3's stages unknown at power-up, the four-state simulator takes the else branch of every ``if (rst)`` for two edges, and the reset check's fault case (a transmit valid without its reset) comes out known.
+     - minor
+     - The interface gives outputs as undefined until the sixth edge at power-up. The four-state check starts the registered stages asserted, on the RTL and on netlists.
+     - ``make check-reset-x``, ``check-reset-x-fault`` and the netlist check
+   * - E1
+     - Class 50 from links 0 to 4 (two passes with 4 leaves) has second passes due when a class 51 barrier from link 5 starts early. A ``FLUSH`` of class 50 landing in the next two or three cycles is taken at once: links 0 to 3 drop their next class-50 packet, link 4 is busy and keeps it, ``COUNT_FLUSHED`` reads 4, and the next class-50 result combines packets of different sets with error 0.
+     - serious
+     - The class of the second passes in progress is kept, and a flush of that class waits while they or an owed header are due.
+     - The bench's ``flush`` run, which sweeps the flush write over the cycles around an early start
+   * - E2
+     - The quiet times after a reset and the reset constraint's comment still counted two release edges, and a pin that falls within a setup time of an edge reaches the registers one edge later than the interface said.
+     - minor
+     - The bounds count four release edges, and the interface gives the later edge and five edges to quiet the outputs.
+     - Documents only
+   * - E3
+     - At power-up the register side's request starts at random and is now first cleared at the third ``clk_reg`` edge after its mux opens. If ``clk_reg`` starts late, the tree side, which serves from 68 tree cycles after its pin rises, can take a random route write or flush.
+     - minor
+     - A power-up rule: ``clk_reg`` runs for 5 cycles before ``rst_tree_n`` rises (plan and integration notes, Resets).
+     - None; the bench starts every clock at time zero

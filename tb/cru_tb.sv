@@ -1449,9 +1449,129 @@ module cru_tb;
       end
       drain(2000, "link 0 paused in mid-packet");
     end
+
+    flush_behind_early_start();
     check_status(1'b0, 0, 0, "end");
     check_credits_home();
     check_counters();
+  endtask
+
+  // A flush of a two-pass class while a barrier of another class starts in
+  // the slots behind its first passes. The write is swept one tree cycle a
+  // trial, up to the cycles just after that start. The flush must wait for the
+  // end of the packet being combined and then discard the next packet on all
+  // five sources, so that a later packet still meets its own contributions.
+  task automatic flush_behind_early_start();
+    localparam int TWO_PASS = 50;
+    localparam int BARRIER = 51;
+    localparam int PARENT = 5;
+    localparam int SPREAD = 5;
+    localparam int TRIALS = 30;
+    localparam int BARRIER_DELAY = 20;
+    // The first trial's flush reaches the scheduler about 2 cycles before the
+    // next packet of the class could start. A later flush lets that packet
+    // start first, and the flush then rightly waits for its end.
+    localparam int FLUSH_REG_CYCLES = 5;
+    // The request reaches the scheduler about 8 tree cycles after reg_req
+    // rises, and the last second pass leaves link 5 about 25 cycles after it
+    // is read
+    localparam int REQUEST_CYCLES = 8;
+    localparam int RESULT_CYCLES = 25;
+    cru_packet parts[$];
+    cru_packet barrier;
+    bit malformed;
+    int tag;
+    int during;
+    int wrong;
+    longint start;
+    longint request_cycle;
+    longint result_end;
+    logic [31:0] flushed;
+
+    set_route(TWO_PASS, make_route(7'b001_1111, PARENT, 1'b0, 7'b001_1111));
+    set_route(BARRIER, make_route(7'b010_0000, 0, 1'b1, 7'b010_0000));
+    during = 0;
+    wrong = 0;
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      @(posedge clk_reg);
+      start = tree_cycle + trial;
+
+      // the first packet is combined, the second is flushed
+      parts.delete();
+      for (int s = 0; s < SPREAD; s++) begin
+        parts.push_back(make_part(TWO_PASS, OP_SUM, TYPE_FP64, MAX_LENGTH, 1'b0));
+      end
+      tag = next_tag++;
+      expect_result(TWO_PASS, reduce(parts, leaves, malformed), tag);
+      for (int s = 0; s < SPREAD; s++) begin
+        partners[s].push(0, parts[s], start, tag);
+        partners[s].push(0, make_part(TWO_PASS, OP_SUM, TYPE_UNSIGNED, 4), start, -1);
+      end
+      barrier = make_part(BARRIER, OP_OR, TYPE_UNSIGNED, 0);
+      tag = next_tag++;
+      expect_result(BARRIER, reduce('{barrier}, leaves, malformed), tag);
+      partners[PARENT].push(0, barrier, start + BARRIER_DELAY, tag);
+
+      request_cycle = -1;
+      result_end = -1;
+      fork
+        begin
+          reg_cycles(FLUSH_REG_CYCLES);
+          flush_class(TWO_PASS, SPREAD);
+        end
+        begin
+          @(posedge reg_req);
+          request_cycle = tree_cycle;
+        end
+        begin
+          int words;
+          int waited;
+          words = 0;
+          waited = 0;
+          while (words <= MAX_LENGTH && waited < 2000) begin
+            @(posedge clk_tree);
+            waited++;
+            if (tx_valid[PARENT] === 1'b1 && tx_vc[PARENT] === 1'b0) begin
+              if (tx_sop[PARENT] === 1'b1) begin
+                words = (tx_data[PARENT][5:0] == 6'(TWO_PASS)) ? 1 : 0;
+              end else if (words > 0) begin
+                words++;
+              end
+            end
+          end
+          if (words > MAX_LENGTH) begin
+            result_end = tree_cycle;
+          end
+        end
+      join
+      if (result_end < 0) begin
+        fail($sformatf("flush behind an early start, trial %0d: no result of the first packet", trial));
+      end else if (request_cycle + REQUEST_CYCLES < result_end - RESULT_CYCLES) begin
+        during++;
+      end
+
+      // a later packet meets its own contributions
+      fork
+        begin
+          void'(post_random_reduction(TWO_PASS, OP_XOR, TYPE_UNSIGNED, (trial % 2 == 0) ? 4 : 6));
+          drain(2000, $sformatf("flush behind an early start, trial %0d", trial));
+        end
+        read_register(REG_COUNT_FLUSHED, flushed);
+      join
+      if (flushed !== 32'(expect_flushed)) begin
+        fail($sformatf("flush behind an early start, trial %0d: COUNT_FLUSHED reads %0d, expected %0d", trial,
+                       flushed, expect_flushed));
+        wrong++;
+
+        // clear what is left at the heads before the next trial
+        flush_class(TWO_PASS, 0);
+        tree_cycles(40);
+        read_register(REG_COUNT_FLUSHED, flushed);
+        expect_flushed = int'(flushed);
+      end
+    end
+    $display("flush: %0d of %0d trials landed the flush while the two-pass packet was combined, %0d counted wrong",
+             during, TRIALS, wrong);
   endtask
 
   // One child without down credits while another class streams down
