@@ -55,7 +55,28 @@ proc root_gate {port} {
   if {[llength $gates] != 1} {
     error "Clock tree: $port drives [llength $gates] gates, expected the controller's mux alone"
   }
-  return [lindex $gates 0]
+
+  # Synthesis may map the mux's output OR as two levels (a NAND into a
+  # NAND), so a gate whose output feeds one other gate alone is followed to
+  # that gate
+  set gate [lindex $gates 0]
+  while {1} {
+    set loads {}
+    foreach iterm [[output_net $gate] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set master [[lindex $loads 0] getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      break
+    }
+    set gate [lindex $loads 0]
+  }
+  return $gate
 }
 
 set controllers {tree {clk_tree u_occ_tree} noc {clk_noc u_occ_noc} reg {clk_reg u_mux_reg}}
