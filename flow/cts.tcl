@@ -71,7 +71,8 @@ proc root_gate {port} {
       break
     }
     set master [[lindex $loads 0] getMaster]
-    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]
+        || [regexp {^(BUF|INV|HB)} [$master getName]]} {
       break
     }
     set gate [lindex $loads 0]

@@ -182,7 +182,28 @@ proc root_of {port} {
   if {[llength $gates] != 1} {
     error "$port drives [llength $gates] gates ahead of its tree, expected the controller's mux alone"
   }
-  return [output_net [lindex $gates 0]]
+
+  # A mux whose output OR synthesis made two levels (a NAND into a NAND) is
+  # followed to its last gate, as the tree stage does
+  set gate [lindex $gates 0]
+  while {1} {
+    set loads {}
+    foreach iterm [[output_net $gate] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1} {
+      break
+    }
+    set load [lindex $loads 0]
+    set master [$load getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]] || [is_repeater $load]} {
+      break
+    }
+    set gate $load
+  }
+  return [output_net $gate]
 }
 
 # Functional clock gates: every ICG outside the controllers
