@@ -68,14 +68,14 @@ set target_utilization 0.53
 set utilization_tolerance 0.005
 set core_margin 1.08
 # The outline is fixed: it is the block's contract with the top. It is the
-# outline that 53% utilization gave for the RTL of release 1.1 at the aspect
-# ratio (doc/floorplan.rst, Outline): a core of 2,833 sites by 911 rows
-# inside the margin. The floorplan check measures the utilization that the
-# synthesized netlist gives in this core.
-set core_sites 2833
-set core_rows 911
-set die_width 155.142
-set die_height 248.130
+# outline that 53% utilization gave for the RTL of release 1.1.1 at the
+# aspect ratio (doc/floorplan.rst, Outline): a core of 2,850 sites by 917
+# rows inside the margin. The floorplan check measures the utilization that
+# the synthesized netlist gives in this core.
+set core_sites 2850
+set core_rows 917
+set die_width 156.060
+set die_height 249.750
 
 # Macros and keep-outs
 set macro_halo 1.08
