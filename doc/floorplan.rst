@@ -9,19 +9,19 @@ buffers sit in the south, and the register port, the test ports and the
 clock pins in the north. The flow scripts in ``flow/`` find every object by
 its master and instance name and derive each place from the core outline, so
 a new synthesis gives the same floorplan at its own size. The numbers below
-are those of release 1.1.
+are those of release 1.1.1.
 
 Outline
 -------
 
 The outline is the block's contract with the top, and the sign-off limits
-hold its area as a goal (at most 45,460 um2). Release 1.1 derived it again,
-because its clock gates take the hold muxes of about 22,700 flip-flops out
-of the netlist. The die is 155.142 by 248.130 um (aspect 1.5994,
-38,495.4 um2), the core 2,833 sites by 911 rows (152.982 by 245.970 um)
-with its origin at 1.08 um in both directions. Release 1.0.1 had a die of
-168.534 by 269.730 um (45,458.7 um2) and a core of 3,081 sites by 991
-rows. The flow settings hold the figures, and the floorplan stage stops if
+hold its area as a goal (at most 45,460 um2). Release 1.1.1 derived it
+again, because its repairs add about 100 um2 of cells, which took the
+utilization in the outline of release 1.1 to 0.5365. The die is 156.060 by
+249.750 um (aspect 1.6003, 38,976.0 um2), the core 2,850 sites by 917 rows
+(153.900 by 247.590 um) with its origin at 1.08 um in both directions.
+Release 1.1 had a die of 155.142 by 248.130 um (38,495.4 um2) and a core of
+2,833 sites by 911 rows, release 1.0.1 a die of 168.534 by 269.730 um. The flow settings hold the figures, and the floorplan stage stops if
 core and margin do not fill the die. The floorplan check measures the
 utilization that the synthesized netlist, the scan swap and the macros give
 in this core (0.530 within 0.005), so that a change of synthesis shows
@@ -38,18 +38,18 @@ that this derivation gives for the netlist it reads, next to the fixed one.
 =============================  ==============
 Part                           Area (um2)
 =============================  ==============
-Synthesized cells              15,109.4
-Scan swap, 33,263 flip-flops   2,424.9
+Synthesized cells              15,332.0
+Scan swap, 33,403 flip-flops   2,435.1
 Ten macros                     2,422.7
-Total                          19,957.0
-Core at 53%                    37,655
+Total                          20,189.8
+Core at 53%                    38,094
 =============================  ==============
 
 With a margin of 1.08 um on every side (20 sites and 4 rows), the die is 1.6
 times as tall as wide when the core height is 1.6 times its width plus
 1.296 um. The floorplan tries core widths near that solution in whole sites,
 takes the row count that keeps the aspect within 0.2%, and keeps the one
-whose utilization is nearest 53%: 2,833 sites by 911 rows, 0.5304. The core
+whose utilization is nearest 53%: 2,850 sites by 917 rows, 0.5299. The core
 origin is at 1.08 um in both directions, on the 0.054 by 0.270 um site grid.
 
 Bands and macros
@@ -77,11 +77,11 @@ are stacked at the die centre, 10.8 um apart, in R0.
 ====================  ======================  ===========  ==================================
 Macro                 Instance pattern        Orientation  Lower left (um)
 ====================  ======================  ===========  ==================================
-Link buffers 0 to 2   ``gen_link[i].u_rx.*``  MY           x 16.200, y 179.280, 105.840, 32.400
-Link buffers 3 to 5   ``gen_link[i].u_rx.*``  R0           x 130.572, the same rows
-Injection buffer      ``u_inject.*``          R0           68.148, 12.960
-Ejection buffer       ``u_eject.*``           MY           78.678, 12.960
-Route tables          ``u_route.*``           R0           70.254, 112.320 and 129.600
+Link buffers 0 to 2   ``gen_link[i].u_rx.*``  MY           x 16.200, y 181.440, 108.000, 32.400
+Link buffers 3 to 5   ``gen_link[i].u_rx.*``  R0           x 131.490, the same rows
+Injection buffer      ``u_inject.*``          R0           68.580, 12.960
+Ejection buffer       ``u_eject.*``           MY           79.110, 12.960
+Route tables          ``u_route.*``           R0           70.740, 114.480 and 129.600
 ====================  ======================  ===========  ==================================
 
 Keep-outs
@@ -116,7 +116,7 @@ Ports                                      Edge    Layer  Span
 
 A link's span runs between the midpoints of the gaps to its neighbouring
 buffers, so that its 140 pins stay beside its own buffer. The middle span of
-the west edge is 73.4 um long, which holds 765 pin places on M4 at two tracks
+the west edge is 74.5 um long, which holds 776 pin places on M4 at two tracks
 apart.
 
 Power grid

@@ -80,7 +80,7 @@ same parasitics.
 Outline, pins and power
 -----------------------
 
-The routed block is 155.142 by 248.13 um. In the abstract every layer up to
+The routed block is 156.060 by 249.75 um. In the abstract every layer up to
 M7 is blocked over the whole outline, because the block routes signals on M2
 to M7 everywhere. The top crosses the block on M8 and M9 and reaches the
 pins from outside the edge. The pins are 24 nm wide and 84 nm deep, on the
@@ -121,13 +121,17 @@ top's grid adds to the block's own, so the chip's share of that budget must
 be agreed between the two levels. The sign-off command's static drop of the
 block alone, fed over these straps, is in the run record.
 
-Release 1.1 derived the outline again from its smaller netlist, so the die
-shrank from 168.534 by 269.73 um (release 1.0.1) to 155.142 by 248.13 um,
-and every pin moved. Every pin keeps its edge and layer (the script stops on
-a pin that changed either). The table gives each group's span along its edge (y on the
-west and east edges, x on the south and north edges) in both layouts and the
-largest move of one of its pins, from ``scripts/pin_moves.py`` on the two
-routed DEF files. The north edge itself moved 21.6 um down.
+Release 1.1.1 derived the outline again, because its repairs add about
+100 um2 of cells, so the die grew from 155.142 by 248.13 um (release 1.1) to
+156.060 by 249.75 um, and every pin moved. Every pin keeps its edge and
+layer (the script stops on a pin that changed either). The table gives each
+group's span along its edge (y on the west and east edges, x on the south
+and north edges) in both layouts and the largest move of one of its pins,
+from ``scripts/pin_moves.py`` on the pin stage's DEF of release 1.1, rebuilt
+from commit 2391350, and that of release 1.1.1. The north edge itself moved
+1.62 um up. The pin placer puts each pin within its group's span by the
+cells it connects to, so the links' pins and the scan pins move by more
+than the outline does.
 
 .. list-table::
    :header-rows: 1
@@ -135,135 +139,136 @@ routed DEF files. The north edge itself moved 21.6 um down.
    * - Ports
      - Edge
      - Pins
-     - Release 1.0.1 span (um)
      - Release 1.1 span (um)
+     - Release 1.1.1 span (um)
      - Largest move (um)
    * - ``axis_in_*``
      - south, M5
      - 67
-     - 67.212 to 73.740
      - 60.684 to 67.020
-     - 12.2
+     - 60.396 to 67.404
+     - 6.5
    * - ``axis_out_*``
      - south, M5
      - 67
-     - 94.860 to 105.132
      - 88.140 to 98.412
-     - 15.9
+     - 88.620 to 98.796
+     - 10.2
    * - ``clk_noc``
      - south, M5
      - 1
-     - 75.468 to 75.468
      - 81.228 to 81.228
-     - 5.8
+     - 84.876 to 84.876
+     - 3.6
    * - ``clk_reg``
      - north, M5
      - 1
-     - 74.988 to 74.988
      - 77.868 to 77.868
-     - 24.5
+     - 81.900 to 81.900
+     - 5.7
    * - ``clk_tree``
      - north, M5
      - 1
-     - 73.548 to 73.548
      - 79.596 to 79.596
-     - 27.6
+     - 84.396 to 84.396
+     - 6.4
    * - ``link0_*``
      - west, M4
      - 140
-     - 174.540 to 232.428
      - 159.372 to 204.396
-     - 53.6
+     - 161.580 to 198.732
+     - 34.4
    * - ``link1_*``
      - west, M4
      - 140
-     - 114.444 to 174.444
      - 120.012 to 157.260
-     - 37.2
+     - 97.932 to 159.948
+     - 47.9
    * - ``link2_*``
      - west, M4
      - 140
-     - 44.268 to 93.420
      - 49.068 to 85.836
-     - 37.0
+     - 73.644 to 86.988
+     - 33.2
    * - ``link3_*``
      - east, M4
      - 140
-     - 174.540 to 231.852
      - 159.372 to 204.780
-     - 53.5
+     - 161.580 to 212.556
+     - 30.4
    * - ``link4_*``
      - east, M4
      - 140
-     - 121.932 to 169.836
      - 111.756 to 138.156
-     - 52.8
+     - 96.780 to 157.836
+     - 30.3
    * - ``link5_*``
      - east, M4
      - 140
-     - 47.724 to 93.420
      - 44.172 to 85.836
-     - 52.3
+     - 42.156 to 86.988
+     - 33.8
    * - ``occ_*``
      - north, M5
      - 6
-     - 73.356 to 76.620
      - 80.268 to 82.380
-     - 28.5
+     - 84.684 to 85.836
+     - 6.0
    * - ``reg_*``
      - north, M5
      - 75
-     - 71.916 to 166.284
      - 66.060 to 152.844
-     - 35.0
+     - 73.164 to 153.804
+     - 14.1
    * - ``rst_noc_n``
      - south, M5
      - 1
-     - 76.812 to 76.812
      - 81.516 to 81.516
-     - 4.7
+     - 84.396 to 84.396
+     - 2.9
    * - ``rst_reg_n``
      - north, M5
      - 1
-     - 74.700 to 74.700
      - 78.060 to 78.060
-     - 25.0
+     - 82.380 to 82.380
+     - 5.9
    * - ``rst_tree_n``
      - north, M5
      - 1
-     - 73.644 to 73.644
      - 81.228 to 81.228
-     - 29.2
+     - 84.588 to 84.588
+     - 5.0
    * - ``scan_clk``
      - north, M5
      - 1
-     - 73.836 to 73.836
      - 78.252 to 78.252
-     - 26.0
+     - 83.052 to 83.052
+     - 6.4
    * - ``scan_en``
      - north, M5
      - 1
-     - 71.820 to 71.820
      - 82.764 to 82.764
-     - 32.5
+     - 85.452 to 85.452
+     - 4.3
    * - ``scan_in[95:0]``
      - north, M5
      - 96
-     - 2.220 to 165.900
      - 2.220 to 146.508
-     - 176.2
+     - 2.220 to 153.420
+     - 143.7
    * - ``scan_out[95:0]``
      - north, M5
      - 96
-     - 84.396 to 99.564
      - 65.004 to 90.732
-     - 55.9
+     - 59.436 to 85.068
+     - 32.6
    * - ``test_mode``
      - north, M5
      - 1
-     - 71.724 to 71.724
      - 80.844 to 80.844
-     - 30.7
+     - 84.300 to 84.300
+     - 5.1
+
 
 Clocks
 ------
