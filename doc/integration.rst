@@ -115,7 +115,7 @@ its edge is given in Floorplan, under Pins.
 
 The supply pins are the grid's vertical M7 straps, 0.544 um wide on a
 10.8 um pitch: 15 ``VDD`` straps and 15 ``VSS`` straps, each running from
-1.071 to 247.059 um. The top feeds them from M8. The block's grid is sized
+1.071 to 248.679 um. The top feeds them from M8. The block's grid is sized
 for a static drop of 18.9 mV, 3% of the 0.63 V slow supply. A drop in the
 top's grid adds to the block's own, so the chip's share of that budget must
 be agreed between the two levels. The sign-off command's static drop of the
