@@ -101,7 +101,19 @@ def find_root(netlist, port, mux, sink):
     if gate is None:
         raise ValueError(f"{root}, the root of {sink}'s clock, has no gate driving it")
     inputs = [net for pin, net in gate[2].items() if net != root]
-    from_port = [net for net in inputs if netlist.through_buffers(net)[0] == port]
+
+    # Synthesis may make the mux's output OR two levels (a NAND ahead of the
+    # output gate), so the port may come in one gate further back
+    def reaches_port(net, depth):
+        net = netlist.through_buffers(net)[0]
+        if net == port:
+            return True
+        cell = netlist.drivers.get(net)
+        if depth == 0 or cell is None or cell[1].startswith(("DFF", "SDF", "ICG")):
+            return False
+        return any(reaches_port(source, depth - 1) for pin, source in cell[2].items() if source != net)
+
+    from_port = [net for net in inputs if reaches_port(net, 1)]
     if not from_port:
         raise ValueError(f"gate {gate[0]} ({gate[1]}) that drives {root} has no input from {port}")
     if not any(netlist.cone_reaches(net, f"{mux}.test_on", 3) for net in inputs):
