@@ -198,8 +198,10 @@ $(ROUTE_DIR)/pulse_width.pass: $(PULSE_WIDTH_INPUTS)
 
 check-pulse-width: $(ROUTE_DIR)/pulse_width.pass
 
+# Controller B's OR of the test clocks as its weakest cell, with 40 fF more
+# load, narrows the low phase at the stream root below 45% at capture SS
 check-pulse-width-fault: $(PULSE_WIDTH_INPUTS)
-	if $(PULSE_WIDTH_CHECK) PULSE_WIDTH_FAULT="u_occ_noc 1 NOR2xp33_ASAP7_75t_R 5" \
+	if $(PULSE_WIDTH_CHECK) PULSE_WIDTH_FAULT="u_occ_noc 1 NOR2xp33_ASAP7_75t_R 40" \
 	  PULSE_WIDTH_REPORT=$(ROUTE_DIR)/pulse_width_fault.rpt \
 	  $(PNR) flow/report_pulse_width.tcl > $(ROUTE_DIR)/pulse_width_fault.log 2>&1; then \
 	  echo "report_pulse_width passed a weak, loaded OR in controller B" >&2; exit 1; fi
