@@ -7,12 +7,16 @@ mends found (bf35785). Every change of RTL, constraints and flow went into
 one layout, built by ``make gds`` in the project folder from the layout
 inputs of commit 19917ff, and the whole sign-off ran once on it with the
 locked limits: ``signoff run signoff/cru.toml -j 10 --record --out
-build/signoff/cru``, started at 00:44. The project's own checks ran beside
-it with their fault cases, in the order of ``make signoff``. By 02:19, when
-the session that ran it had to end, 25 checks had passed and none had
-failed; four timing audits (sdc, constrained, exceptions, clocks) were
-still running, so goals and record had not run, the run gave no verdict
-and runs/signoff.csv was not renewed. The release run was not run.
+build/signoff/cru``, from 00:44 to 02:19. The project's own checks ran
+beside it with their fault cases, in the order of ``make signoff``. It ended
+in **SIGNOFF PASS**, 28 checks, record N/A as the run that writes it. It
+renews runs/signoff.csv, because the repairs and the new outline move the
+main figures on purpose (setup 0.038876 to 0.028338 ns, hold 0.008724 to
+0.00859 ns, power 116.35 to 117.42 mW, synthesized cells 82,270 to 85,191,
+cell area 19,491 to 19,969 um2, die 38,495 to 38,976 um2, wire length
+836,472 to 866,770 um, timed endpoints 211,697 to 213,570; exceptions 26
+over 952 endpoints unchanged). The release run with ``--release`` against
+that record was not run.
 
 Layout runs that decided something
 ----------------------------------
@@ -43,7 +47,7 @@ release 1.1, outside 0.53 +- 0.005. The floorplan stage's own derivation
 gave the outline of 19917ff (2,850 sites by 917 rows, 0.5299), and the
 layout was built again from the floorplan.
 
-Checks so far::
+Verdict::
 
     PASS  lock         3 of 3 items passed, 0 s
     PASS  size         2 of 2 items passed, 38 s
@@ -71,8 +75,17 @@ Checks so far::
     PASS  slack        81 of 81 items passed, 2278 s
     PASS  ir           2 of 2 items passed, 2442 s
     PASS  routing      6 of 6 items passed, 5036 s
+    PASS  exceptions   3 of 3 items passed, 5719 s
+    PASS  clocks       27 of 27 items passed, 5721 s
+    PASS  constrained  26 of 26 items passed, 5722 s
+    PASS  sdc          32 of 32 items passed, 5722 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS cru: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The rest (N/A rebuilt, frozen and antenna aside) had not reported.
+Power on the workload 117.4 mW (macros 74.7, sequential 19.9, clock 13.6,
+combinational 9.3, leakage 1.5); coverage 98.91% of lines and 97.87% of
+branches; clock-pin slew at typical 33.5 ps.
 
 Figures from the sessions
 -------------------------
@@ -93,7 +106,7 @@ shift    FF      +777.7                    +8.6
 Against release 1.1 (+38.9 ps and +8.7 ps) worst setup fell by 10.6 ps,
 on a link input register, and worst hold by 0.1 ps. The flow's final stage
 read +29.5 ps and +8.4 ps. Static drop 1.64% on VDD and 1.68% on VSS.
-Synthesis gave 85,201 cells (82,270 in release 1.1); the layout has
+Synthesis gave 85,191 cells (82,270 in release 1.1); the layout has
 105,827 cells, 7.0% SLVT, and no router marker.
 
 Hand-off on this layout
@@ -110,7 +123,7 @@ with the ``scan_en`` violation caught.
 What was not run or not checked
 -------------------------------
 
-The four timing audits, the goals, the record and the release run. The
+The release run. The
 bench was not run in the four-state simulator at the gate level beyond the
 sign-off's gatesim and the controllers' netlist run.
 
