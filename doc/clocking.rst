@@ -494,8 +494,13 @@ the others after it. A register that the reset keeps, such as the published
 pointer of a two-clock buffer or the register port's held access, would then
 take a mix of its old and new bits, and the far side would see it. Every register with a
 reset in the units described here takes its reset value at the first edge
-with ``rst`` high, and the synchronizer always gives at least two, so a
-reset of one domain alone needs no minimum length for these units. A short reset of the
+with ``rst`` high, and the synchronizer always gives at least two, so
+these units need no more than the five cycles that a reset of one domain
+alone takes to quiet the outputs. The outputs are quiet from the fourth edge
+after the pin falls, one stage behind the logic, or from the fifth when the
+pin falls within a setup time of the first edge; a pin that stays low for
+five cycles of its clock rises after that edge, so no port offers or takes a
+transfer once the pin has risen while the logic behind it is in reset. A short reset of the
 tree side still reaches the injection port, because ``rd_flushing`` stays
 high for at least three tree cycles, longer than a ``clk_noc`` period.
 
@@ -552,14 +557,14 @@ starts within that time clears one side alone.
      - Minimum length
      - Set by
    * - ``rst_tree_n``
-     - 11 ``clk_tree`` cycles (10.4 ns)
-     - the clear of both buffers, with ``rst_noc_n`` low for the same 10.2 ns
+     - 11 ``clk_tree`` cycles (10.4 ns); 5 (4.7 ns) when ``rst_noc_n`` stays high
+     - the clear of both buffers, with ``rst_noc_n`` low for the same 10.2 ns; alone, the outputs quiet before the pin rises
    * - ``rst_noc_n``
-     - 12 ``clk_noc`` cycles (10.9 ns)
-     - the clear of both buffers, with ``rst_tree_n`` low for the same 10.2 ns
+     - 12 ``clk_noc`` cycles (10.9 ns); 5 (4.5 ns) when ``rst_tree_n`` stays high
+     - the clear of both buffers, with ``rst_tree_n`` low for the same 10.2 ns; alone, the outputs quiet before the pin rises
    * - ``rst_reg_n``
-     - 1 ``clk_reg`` cycle (10 ns)
-     - the register side's request falls at the first edge of its reset and stays low to the last one, at least one register cycle, which the tree side's synchronizer sees within three tree cycles
+     - 5 ``clk_reg`` cycles (50 ns)
+     - ``reg_ack`` low before the pin rises; the register side's request falls at the first edge of its reset and stays low to the last one, which the tree side's synchronizer sees within three tree cycles
 
 At power-up ``rst_tree_n`` and ``rst_noc_n`` must be low together for
 their minimum lengths, and ``rst_reg_n`` must be low while ``rst_tree_n``
@@ -588,14 +593,10 @@ Quiet time after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The times below run from the pin's rising edge to the first transfer that
-the port can serve. The measured figures are the worst seen by the stream
-unit benches, which reset each domain alone and both together, in
-mid-packet and at every cycle offset of a crossing. They include cycles in
-which the bench had no word to offer. They were measured on the RTL of
-release 1.1, whose reset assertion and release were each two edges shorter;
-those benches judge the old timing and fail on the new one (see the
-README), so the figures were not measured again and the bounds are
-derived.
+the port can serve, with the partner ready to offer or take a word. They are
+bounds derived from the RTL of the reset synchronizer, the ports and the
+two-clock buffers, counting the four release edges of the synchronizer;
+they are not measured in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -603,28 +604,21 @@ derived.
    * - Port
      - After
      - Bound
-     - Measured
    * - ``axis_in``
      - ``rst_noc_n``
      - first transfer at the sixth ``clk_noc`` edge (four release edges, then ``tready``)
-     - 8.9 ns
    * - ``axis_in``
      - ``rst_tree_n``
      - 4 + 128 + 1 ``clk_tree`` cycles of release and flush, then 3 ``clk_noc`` edges, 128 ns
-     - 111 ns
    * - ``axis_in``
      - both resets
      - 4 + 1 ``clk_tree`` cycles of release and an empty flush, then the bound and 3 ``clk_noc`` edges, 8.4 ns
-     - 9.1 ns
    * - ``axis_out``
      - ``rst_noc_n``
      - ``tvalid`` at the eighth ``clk_noc`` edge if a packet is published (release, count, read, macro output register, output register)
-     - 45 ns, mostly waiting for the next packet
    * - ``axis_out``
      - both resets
      - as after ``rst_noc_n``, once the tree side has written and published a packet
-     - 43 ns, mostly waiting for the next packet
    * - ejection writer
      - ``rst_tree_n``
      - first word taken at the fifth ``clk_tree`` edge, with ``wr_space`` valid throughout
-     - 5.7 ns

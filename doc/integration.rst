@@ -537,8 +537,10 @@ in each domain, whose registers see the reset from the third edge of the
 domain's clock after the pin falls until the fourth edge after it rises
 (one edge later when the pin changes within a setup time of an edge). What each clears, and what a port does while its logic is in reset,
 is given in PAITA-CRU interface, under Resets. The top must keep these
-rules, which come from the clear of the two-clock buffers (Clocking, resets
-and the two-clock buffers, under Resets):
+rules, which come from the clear of the two-clock buffers and, for a reset
+of one domain alone, from the five cycles that its outputs take to become
+quiet before the pin rises (Clocking, resets and the two-clock buffers,
+under Resets):
 
 .. list-table::
    :header-rows: 1
@@ -547,13 +549,13 @@ and the two-clock buffers, under Resets):
      - Minimum low time
      - Further rule
    * - ``rst_tree_n``
-     - 11 ``clk_tree`` cycles (10.4 ns)
+     - 11 ``clk_tree`` cycles (10.4 ns); 5 (4.7 ns) when ``rst_noc_n`` stays high
      - whenever it is low together with ``rst_noc_n``, both stay low together for at least 10.2 ns
    * - ``rst_noc_n``
-     - 12 ``clk_noc`` cycles (10.9 ns)
+     - 12 ``clk_noc`` cycles (10.9 ns); 5 (4.5 ns) when ``rst_tree_n`` stays high
      - when the two resets do not overlap, neither falls until 5.7 ns after the other has risen
    * - ``rst_reg_n``
-     - 1 ``clk_reg`` cycle (10 ns)
+     - 5 ``clk_reg`` cycles (50 ns)
      - low while ``rst_tree_n`` is low at power-up, with ``clk_reg`` running for at least 5 cycles before ``rst_tree_n`` rises
 
 At power-up ``rst_tree_n`` and ``rst_noc_n`` are low together for their

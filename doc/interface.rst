@@ -46,11 +46,13 @@ Clocks and resets
      - north
      - Register-domain reset, asynchronous, active low.
 
-Each reset pin is caught asynchronously, at any phase and length, by a
+Each reset pin is caught asynchronously, at any phase, by a
 synchronizer in its own domain, and the domain's logic enters and leaves
 reset only at edges of that domain's clock: its registers see the reset from
 the third edge after the pin falls until the fourth edge after it rises, or
-one edge later when the pin changes within a setup time of an edge. The
+one edge later when the pin changes within a setup time of an edge. A reset
+of one domain alone must stay low for at least five cycles of that domain's
+clock, so that its outputs are quiet before the pin rises. The
 minimum lengths and what each reset clears are given in Resets below.
 
 Link ports

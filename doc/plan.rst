@@ -392,14 +392,14 @@ section Resets.
      - Minimum
      - Set by
    * - ``rst_tree_n`` low
-     - 11 ``clk_tree`` cycles
-     - the pointer clear of the ejection buffer at power-up, 10.2 ns, and the controller mux opening
+     - 11 ``clk_tree`` cycles; 5 when ``rst_noc_n`` stays high
+     - the pointer clear of the ejection buffer at power-up, 10.2 ns, and the controller mux opening; alone, the outputs quiet before the pin rises
    * - ``rst_noc_n`` low
-     - 12 ``clk_noc`` cycles
-     - the same, seen from the stream side
+     - 12 ``clk_noc`` cycles; 5 when ``rst_tree_n`` stays high
+     - the same, seen from the stream side; alone, the outputs quiet before the pin rises
    * - ``rst_reg_n`` low
-     - 1 ``clk_reg`` cycle, while ``rst_tree_n`` is low at power-up, with ``clk_reg`` running for 5 cycles before ``rst_tree_n`` rises
-     - the register handshake starting from its idle state
+     - 5 ``clk_reg`` cycles, while ``rst_tree_n`` is low at power-up, with ``clk_reg`` running for 5 cycles before ``rst_tree_n`` rises
+     - ``reg_ack`` low before the pin rises, and the register handshake starting from its idle state
    * - ``rst_tree_n`` and ``rst_noc_n`` low at once
      - low together for at least 11 ``clk_tree`` cycles (10.2 ns)
      - both sides of each buffer must see the other in reset
@@ -407,8 +407,8 @@ section Resets.
      - the second falls at least 5.7 ns after the first rose
      - the first side's synchronized view of its reset must have cleared
 
-A reset of one domain alone needs no minimum beyond the two edges that its
-synchronizer always gives. A register that a reset of one domain keeps holds
+A reset of one domain alone is low for at least five cycles of its own
+clock, so that the domain's outputs are quiet before the pin rises. A register that a reset of one domain keeps holds
 either its old or its new value wherever in the cycle the pin falls, because
 the assertion too is registered in the domain before any register sees it.
 

@@ -201,6 +201,12 @@ Known weaknesses, listed here and not failing a check:
 - The power-up rule that `clk_reg` runs for 5 cycles before `rst_tree_n`
   rises is derived, not simulated: the bench starts every clock at time
   zero.
+- The minimum of five cycles for a reset of one domain alone (interface,
+  Clocks and resets) is derived from the RTL, not simulated: no run drives
+  a shorter pulse to show the ports acting after the pin rises, and the
+  bench's `reset_min` run still holds `rst_reg_n` low for one `clk_reg`
+  cycle, below that minimum. The quiet times after a reset (clocking notes)
+  are derived bounds, not measured.
 - Mutant 94 of the sign-off's draw, new in release 1.1.1, survives: the
   early-start condition of the two-pass mend (`rtl/cru_align.sv` line 263,
   `(cand_first & second_rest) == '0`) stuck at 1, which would let a
