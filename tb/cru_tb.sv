@@ -982,9 +982,17 @@ module cru_tb;
     localparam int FIVE = 8;
     localparam int SIX = 9;
     localparam int CANCEL_WORDS = 26;
+    localparam int AHEAD = 10;
+    localparam int BARRIER = 11;
+    localparam int PAIRS = 10;
+    localparam int PAIR_SKEW = 8;
     real to_parent;
     real at_root;
     real worst;
+    int up_before;
+    int results;
+    int link_barriers;
+    int ejected_barriers;
 
     bring_up();
     two_pass_rate(1'b0, to_parent);
@@ -1046,6 +1054,30 @@ module cru_tb;
       end
     end
     drain(6000, "two_pass, cancellation");
+
+    // barriers behind a two-pass packet at the cores
+    // With four leaves the cores are the whole second group of AHEAD, so each
+    // BARRIER header reaches the cores' head while AHEAD's second passes still
+    // read the cores.
+    set_route(AHEAD, make_route(7'b100_1111, 5, 1'b0, 7'b100_1111));
+    set_route(BARRIER, make_route(7'b101_0000, 0, 1'b1, 7'b101_0000));
+    up_before = board.matched_up;
+    for (int p = 0; p < PAIRS; p++) begin
+      void'(post_random_reduction(AHEAD, OP_SUM, TYPE_FP64, MAX_LENGTH, PAIR_SKEW, 1'b0));
+      void'(post_random_reduction(BARRIER, OP_OR, TYPE_UNSIGNED, 0, PAIR_SKEW));
+      tree_cycles(random_range(30, 90));
+    end
+    drain(4000, "two_pass, barriers behind at the cores");
+    results = board.matched_up - up_before;
+    link_barriers = board.class_matched[4][BARRIER];
+    ejected_barriers = board.class_matched[EJECT][BARRIER];
+    $display("two_pass: %0d pairs at the cores, %0d results on link 5, %0d barriers on link 4 and %0d ejected",
+             PAIRS, results, link_barriers, ejected_barriers);
+    if (results != PAIRS || link_barriers != PAIRS || ejected_barriers != PAIRS) begin
+      fail($sformatf("two_pass: %0d pairs at the cores gave %0d results, %0d barriers on link 4 and %0d ejected",
+                     PAIRS, results, link_barriers, ejected_barriers));
+    end
+
     check_credits_home();
     check_counters();
   endtask
