@@ -209,12 +209,14 @@ Known weaknesses, listed here and not failing a check:
   are derived bounds, not measured.
 - Mutant 94 of the sign-off's draw, new in release 1.1.1, survives: the
   early-start condition of the two-pass mend (`rtl/cru_align.sv` line 263,
-  `(cand_first & second_rest) == '0`) stuck at 1, which would let a
-  two-pass packet start early although its first group reads a source
-  whose second passes are still due. Under route rule 1 such a packet
-  follows one of another class with a different contributor set on a
-  shared link, which the bench does not send; the mutant has neither a
-  test that catches it nor a proof. Mutants 100 and 107 of this draw are
+  `(cand_first & second_rest) == '0`) stuck at 1. It has neither a test
+  that catches it nor a proof. While the route rules hold, the only packet
+  it lets start early is a barrier behind a two-pass class whose second
+  group is the cores, which the `two_pass` run now sends; the barrier's
+  header still leaves in order, so it is reasoned to move only the
+  barrier's start, which the interface leaves open (tb/README.rst and
+  runs/mutant_94_c554405.rst, with scratch runs that found every port's
+  words unchanged). Mutants 100 and 107 of this draw are
   the former 99 and 105, which `make prove-mutants` proves, and 21 is
   caught by the `capture` run and the controllers' testbench.
 - Size: 85,191 synthesized cells (release 1.1: 82,270), against the
