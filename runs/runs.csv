@@ -19,3 +19,4 @@ hold_margin_e3b676f,2026-12-25,e3b676f,ECO stage of a trial with hold margin 0 a
 signoff_2391350,2026-12-25,2391350,sign-off release run (make signoff --release on a clean clone),38.9,0,8.7,0,0,19491.4,signoff_2391350.rst
 signoff_19917ff,2026-12-26,19917ff,sign-off --record in the project folder (SIGNOFF PASS; no --release),28.3,0,8.6,0,0,19968.9,signoff_19917ff.rst
 mutant_94_c554405,2026-12-26,c554405,mutant 94 of the sign-off draw (scratch bench copies; no test taken),,,,,,,mutant_94_c554405.rst
+signoff_c554405,2026-12-26,c554405,sign-off release run (make signoff --release on a clean clone),28.3,0,8.6,0,0,19968.9,signoff_c554405.rst

@@ -27,26 +27,28 @@ keeps whole. A flush of a two-pass class waits for its second passes. The
 interface states the outcomes that it had left open, and the outline was
 derived again at 53% and 1.6:1 (156.060 by 249.750 um).
 
-Release 1.1.1 is **signed off** by the whole sign-off of its layout with the
-locked limits, `signoff run signoff/cru.toml -j 10 --record` in the project
-folder on the layout of commit 19917ff: **SIGNOFF PASS**, 28 checks, with
-every own check passing with its fault case (runs/signoff_19917ff.rst). That
-run renewed runs/signoff.csv. The release run with `--release` on a clean
-clone against that record has not been run.
+Release 1.1.1 is commit c554405, **signed off** by its release run:
+`make signoff` on a clean clone, which ran the whole sign-off with the
+locked limits and the release bars (`--release`) against the record of
+runs/signoff.csv: **SIGNOFF PASS**, 29 checks, every recorded figure equal,
+and every own check passing with its fault case (runs/signoff_c554405.rst).
+The record was written by the sign-off of the same layout in the project
+folder (runs/signoff_19917ff.rst). Main after c554405 adds a bench step and
+records; CI runs the sign-off's bench, coverage and mutant groups on it.
 
 Release 1.1 is commit 2391350, whose release run on a clean clone gave
 SIGNOFF PASS with `--release`, 29 checks (runs/signoff_2391350.rst).
 Release 1.0.1 is commit 4ee94e3 (runs/signoff_4ee94e3.rst) and release 1.0
 commit 5ee584d (runs/signoff_d00a48a.rst). Each rebuilds by checking its
 commit out into a clean clone and running `make signoff` there. The tags
-`v1.1`, `v1.0.1` and `v1.0` name the same commits where the repository
-has them.
+`v1.1.1`, `v1.1`, `v1.0.1` and `v1.0` name the same commits where the
+repository has them.
 
 ## Targets and results
 
-"Release 1.1.1" figures are from the sign-off run of its layout
-(runs/signoff_19917ff.rst), the project's own checks beside it, the
-hand-off and the bench, "Release 1.1" figures from its release run (runs/signoff_2391350.rst).
+"Release 1.1.1" figures are from its release run (runs/signoff_c554405.rst),
+equal to those of the record run of the same layout (runs/signoff_19917ff.rst),
+the project's own checks beside them, the hand-off and the bench, "Release 1.1" figures from its release run (runs/signoff_2391350.rst).
 
 | Target (specification) | Release 1.1.1 | Release 1.1 | Run |
 |---|---|---|---|
@@ -72,7 +74,7 @@ hand-off and the bench, "Release 1.1" figures from its release run (runs/signoff
 | Coverage 90% of lines and branches | 98.91% and 97.87% | 98.75% and 97.47% | sign-off coverage |
 | Mutants 85% of 30 and 70% of 20 in control logic | 29 of 30 and 17 of 20; survivors 21, 94, 100 and 107 | 29 of 30 and 18 of 20 | sign-off mutants, `make prove-mutants` |
 | DRC (no class beyond a stock block's), LVS, antennas | no marker beyond the 45,543 stock-class markers; LVS 7 of 7 | 42,636 stock-class markers; LVS 7 of 7 | sign-off |
-| Full sign-off in every mode | SIGNOFF PASS, 28 checks, with `--record`; the release run not run | SIGNOFF PASS with `--release`, 29 checks | record run; release run |
+| Full sign-off in every mode | SIGNOFF PASS with `--release`, 29 checks (record run before it: SIGNOFF PASS, 28 checks) | SIGNOFF PASS with `--release`, 29 checks | release runs |
 
 ## Building and testing
 
@@ -120,18 +122,25 @@ fresh checkout start without one and build into a plain folder.
 
 ## Sign-off
 
-Release 1.1.1 was built by `make gds` in the project folder from the layout
-inputs of commit 19917ff, with `build/` a link to a folder under /var/cache,
-and signed off there with the locked limits beside the checkout: `signoff
-run signoff/cru.toml -j 10 --record`, from 00:44 to 02:19, with every own
-check and its fault case beside it in the order of `make signoff`
-(runs/signoff_19917ff.rst). It ended in **SIGNOFF PASS**: 28 checks passed,
-the lock among them, and the goals (power 117.4 mW against at most 126, die
-38,976 um2 against at most 45,460, outline 1.6003). It renewed
+The release run of 1.1.1 is `make signoff SIGNOFF_CORES=10` on a clean
+clone of commit c554405, with the locked limits beside it and `build/` a
+link to an empty folder (runs/signoff_c554405.rst). It took 2 hours 32
+minutes, with up to 12.1 GB in one process: 20 minutes to GDS on 4
+threads, 36 minutes of the project's own checks with their fault cases, and
+96 minutes of the whole sign-off (`signoff run signoff/cru.toml -j 10
+--release`, which the Makefile chose because `signoff/pending` is empty).
+It ended in **SIGNOFF PASS** with the release bars: 29 checks passed, the
+lock among them, the goals (power 117.4 mW against at most 126, die 38,976
+um2 against at most 45,460, outline 1.6003), and the record check found all
+17 recorded figures equal to runs/signoff.csv. Its routed DEF is byte for
+byte that of the layout that the record run judged.
+
+The record was written by `signoff run signoff/cru.toml -j 10 --record` in
+the project folder, from 00:44 to 02:19, on the layout that `make gds`
+built from the layout inputs of commit 19917ff, which c554405 keeps
+(runs/signoff_19917ff.rst, SIGNOFF PASS, 28 checks). It renewed
 runs/signoff.csv, because the repairs and the new outline move the main
-figures on purpose. The release run, `make signoff` on a clean clone against
-that record, adds the release bars and has not been run; it takes about 2
-hours 30 minutes on this machine.
+figures on purpose.
 
 
 The release run of 1.1 is `make signoff SIGNOFF_CORES=8` on a clean clone
@@ -149,7 +158,7 @@ down latency, the mutant proofs and the pulse width. In the same clone,
 `make handoff handoff-trial check-handoff-readback-fault` built every view
 and passed.
 
-The record that the release run compared against was written by
+The record that the release run of 1.1 compared against was written by
 `signoff run signoff/cru.toml -j 8 --record` in the project folder at
 commit 2d01f82 (runs/signoff_2d01f82.rst, SIGNOFF PASS, 28 checks), on the
 layout that `make gds` built from the layout inputs of commit e3b676f,
