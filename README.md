@@ -23,7 +23,8 @@ buffer no longer stops the block. A two-pass class starts its next packet
 in the slots that the packet before leaves free and runs at half rate. Each
 domain's reset rises and falls only at edges of its own clock, so a reset
 of one domain alone, falling at any phase, leaves every register that it
-keeps whole. A flush of a two-pass class waits for its second passes. The
+keeps whole, and it is held low for at least five cycles of that domain's
+clock so that the outputs are quiet before the pin rises. A flush of a two-pass class waits for its second passes. The
 interface states the outcomes that it had left open, and the outline was
 derived again at 53% and 1.6:1 (156.060 by 249.750 um).
 
